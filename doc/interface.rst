@@ -90,7 +90,7 @@ Block ports
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 56
+     - 57
      -
      - south
      - scan chains (see Scan)
@@ -238,7 +238,7 @@ Each slice has four tables. A command names its table with ``target`` and its en
      - one word of a masked entry
 
 A masked command that names an entry of ``MASKED_ENTRIES`` or above, or word 3, writes nothing and reads 0.
-``MASKED_ENTRIES`` is 12 and can be read in the CONFIG register.
+``MASKED_ENTRIES`` is 16 and can be read in the CONFIG register.
 
 Subinterface entry
 ~~~~~~~~~~~~~~~~~~
@@ -337,7 +337,7 @@ The override flag is stored and reported in the result. It does not change the M
 Latency and throughput
 ----------------------
 
-A header on the west ports of slice k in cycle c, with ``in_valid[k]`` high, appears on the east ports of slice k in cycle c+7
+A header on the west ports of slice k in cycle c, with ``in_valid[k]`` high, is sampled at edge c+1 and appears on the east ports of slice k in cycle c+7
 with ``out_valid[k]`` high and its result. The latency is the same for every header, and every slice accepts a header in every cycle.
 When ``out_valid[k]`` is low, ``out_header`` and ``out_result`` of slice k hold their last values.
 
@@ -527,7 +527,9 @@ Core reset
 Call E1 the first ``core_clk`` edge after ``core_rst_n`` rises. The first header accepted is the one sampled at edge E5.
 If ``core_rst_n`` rises within the synchronizer's setup and hold window, acceptance begins one edge later, so a parser must start sending at E6 or later.
 Headers sampled before then are dropped, and no header leaves while ``out_valid`` is low.
-From reset onwards ``out_valid`` is low until the first accepted header leaves, 7 cycles after it was sampled.
+When ``core_rst_n`` falls, the slices enter reset at the fourth ``core_clk`` edge after the fall (one later when the fall is in the synchronizer's window).
+From the fifth edge every header in flight is dropped, no header is accepted, and ``out_valid`` is low until the first accepted header after the release leaves.
+Headers that leave before then carry correct results.
 
 Each slice then writes zeros into every entry of its seven SRAMs over 256 cycles and clears the valid bits of its masked entries.
 Headers sampled at E5 to E259 leave with exception ``init`` and ``l3`` 0. ``init_done`` rises at E260,
@@ -568,7 +570,7 @@ Scan
    * - ``scan_in[51:48]`` to ``scan_out[51:48]``
      - top, ``core_clk``
      - at most 800 each
-   * - ``scan_in[55:52]`` to ``scan_out[55:52]``
+   * - ``scan_in[56:52]`` to ``scan_out[56:52]``
      - top, ``hclk``
      - at most 800 each
 

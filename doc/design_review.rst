@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work began, by working concrete cases through it.
+A second set of cases was later worked through the plan and the interface specification.
+Each row gives the failing case, its severity, the fix, and the test or run that covers it.
+Bench runs are named by their plusargs (for example ``test=workload``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Headers during table initialization had two opposite rules, so a header in cycle 100 of the 256-cycle initialization could not be checked, and dropping them lost about 240 headers per slice after each core reset.
+     - serious
+     - Headers are dropped only while the slice's registered reset is asserted, and leave marked ``init`` and L2 until ``init_done``. The edge count to the first accepted header is specified.
+     - bench run ``test=core_reset``
+   * - R2
+     - Two queued reads to one slice on an idle link execute in consecutive slots, so the second response overran the single response register.
+     - serious
+     - A table read is one AHB read that queues behind the writes and holds the bus until its data returns, so one read is outstanding.
+     - bench run ``test=reads``
+   * - R3
+     - A fabric reset with a command presented either withdrew it without ``cmd_ack`` or replayed stale storage entries.
+     - serious
+     - The core side moves the buffer head into a command register that only ``cmd_ack`` or the core reset clears. Buffers are emptied without resetting a pointer (see C2).
+     - bench run ``test=fabric_reset``
+   * - R4
+     - A synchronized fabric reset answered a transfer in the first cycle after release while the registers were still in reset, and held ``ahb_hreadyout`` low into reset.
+     - serious
+     - ``ahb_hresetn`` is the ``hclk`` domain's synchronous reset. ``ahb_hreadyout`` resets to 1.
+     - bench runs ``test=fabric_reset`` and ``test=core_reset``
+   * - R5
+     - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
+     - serious
+     - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported in runs/ (not run yet)
+   * - R6
+     - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
+     - serious
+     - Change 1 is read as the lowest masked hit winning over an exact hit when its own override flag is set. A0 carries that flag to the merge stage.
+     - bench run ``test=lookup`` (A0 reading), A1 bench cases and equivalence proof (not built yet)
+   * - R7
+     - A spare grid of 35 um cannot land in all three 14 um pin channels, leaving points over 40 um from a spare.
+     - serious
+     - Clusters placed by region, one in each pin channel.
+     - spare-cell coverage script on both placed levels (not built yet)
+   * - R8
+     - A top grid on M8 and M9 collided with the chip's own grid.
+     - serious
+     - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
+     - ``signoff run`` ir at both levels, and routing with M7 as the top layer (not run yet)
+   * - R9
+     - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
+     - minor
+     - Six chains per slice, at most 800 flops each.
+     - scan shift simulation and the floorplan and scan check (not built yet)
+   * - R10
+     - A masked control word gated by its write never saw the synchronous reset, so a valid entry survived a core reset.
+     - minor
+     - A gated register with a reset value has the reset in its gate enable.
+     - bench run ``test=core_reset``
+   * - R11
+     - The header bus could not cross the macros on M5, which runs vertically.
+     - minor
+     - The bus crosses on M6 over the macros and in the band beside them.
+     - slice global route with no overflow and its congestion map (not run yet)
+   * - R12
+     - A throughput window from the first input to the last output reads 7.497 against a limit of 7.5.
+     - minor
+     - Headers are counted over whole 16-cycle periods after the pipeline has filled.
+     - bench run ``test=workload`` and its ``FIGURE headers_per_cycle`` line
+   * - R13
+     - The top's spare flops in the channels and margins had no clock leaf nearby.
+     - minor
+     - They are clock-tree sinks in A0.
+     - spare-cell script, which checks that every spare flop's clock pin is on a clock net (not built yet)
+   * - R14
+     - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
+     - minor
+     - Views are written from an SDC without it, one corner per session.
+     - flat-timing script across both levels (not built yet)
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With two consecutive idle slots, a command held until ``cmd_ack`` executed again in the second slot, and the second ack made the top drop the next command unexecuted.
+     - serious
+     - After executing a command the slice executes no other until it has seen ``cmd_valid`` low. The top lowers ``cmd_valid`` for a cycle after each ack.
+     - bench run ``test=bypass`` with consecutive idle slots
+   * - C2
+     - At the start of a fabric reset the write pointer cleared before the core saw the reset, so the core read an old, completed write from the buffer and executed it again.
+     - serious
+     - No pointer is reset while the other side reads it. Buffers are emptied by loading the read pointer with the synchronized write pointer, under a four-phase flush handshake.
+     - bench run ``test=fabric_reset``, and the crossing structure in ``signoff run`` crossings
+   * - C3
+     - A table read presented to a slice survived a short fabric reset, and its response answered the next AHB read with wrong data.
+     - serious
+     - The core marks a read presented or in flight at the flush as discarded and drops its response. The request and acknowledge phases are aligned before a new read is taken.
+     - bench run ``test=fabric_reset``
+   * - C4
+     - An untagged header with a leftover value in its outer VID field missed a router MAC installed with VID 0.
+     - serious
+     - The effective VID, zero when absent, is formed once and used by the subinterface, exact MAC and masked MAC keys.
+     - bench run ``test=lookup``
+   * - C5
+     - An exact edge count to the first accepted header cannot hold when ``core_rst_n`` rises within the synchronizer's window.
+     - minor
+     - Acceptance begins at E5, or at E6 when the rise falls in the window. A parser starts at E6.
+     - bench run ``test=core_reset``, which accepts either edge and requires nothing earlier

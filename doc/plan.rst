@@ -1,0 +1,338 @@
+riverine-rmt plan
+=================
+
+riverine-rmt resolves the logical interface, the VRF and the L2/L3 decision of the headers of one ingress pipe group.
+Eight identical slices sit under a top that holds the AHB-Lite port, the command buffers, the counters and the resets.
+Each slice takes one 192-bit header per ``core_clk`` cycle on its west edge and returns it seven cycles later on its east edge with a 40-bit result.
+The design is built in ASAP7 with the flow's fakeram macros and runs at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C.
+
+The ports, formats, register map and ordering rules are given in the interface specification.
+This document gives the internal structure, the clocking and the physical plan, and derives the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - slice
+     - ``rmt_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - header pipeline, key builder, seven SRAMs, masked entries, merge, command execution, initialization
+   * - top
+     - ``riverine_rmt``
+     - 1
+     - AHB-Lite subordinate, registers, eight command buffers and command registers, read handshake, 32 counters, reset synchronizers, port buffers
+
+The slice is a hardened partition. The top instantiates it eight times with no parameter override.
+
+Sizing
+~~~~~~
+
+The number of masked entries per slice, ``MASKED_ENTRIES``, sets most of the slice's size. It may lie between 8 and 16.
+It is chosen as the value whose synthesized slice comes nearest 21,000 cells (see Status).
+
+Slice pipeline
+--------------
+
+A header sampled at edge e is held in stage register R1 in cycle e and reaches R7, which drives the east ports, in cycle e+6.
+The parser's cycle c is sampled at edge c+1, so the header leaves in cycle c+7. Every header takes this path, so the latency is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1
+     - e
+     - input registers. Effective VIDs, subinterface and MAC keys, four subinterface hashes, two MAC hashes and the default-table address are formed and driven into the SRAM address pins, unless the cycle is a slot with a command or initialization owns the SRAMs.
+   * - S2
+     - e+1
+     - SRAM read cycle. Read data, same-cycle bypass, key compares of the six ways, default entry valid, masked compares with their own bypass.
+   * - S3
+     - e+2
+     - lowest subinterface way or default fallback, exact MAC way or lowest masked entry, masked priority.
+   * - S4
+     - e+3
+     - L3 decision, exception code, result word, counter events.
+   * - S5, S6
+     - e+4, e+5
+     - transport across the east zone
+   * - S7
+     - e+6
+     - output registers
+
+The 192-bit header is carried through all seven registers beside the lookup. Each stage's data registers load only with their valid bit,
+through a clock gate, so the east outputs hold their values when ``out_valid`` is low. Only the valid bits have a reset.
+
+SRAM read cycle
+~~~~~~~~~~~~~~~
+
+The fakeram read data arrives 218 ps after the clock (typical view, 240 ps with its 10% derate).
+The rest of S2 holds a two-input bypass multiplexer and an equality compare of 32 bits (subinterface) or 52 bits (router MAC).
+The bypass select is formed from registered values (the command's target and index against the header's registered indices), in parallel with the SRAM access,
+so that it arrives before the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S2 path item
+     - ps
+   * - SRAM clock to read data, derated
+     - 240
+   * - bypass multiplexer
+     - 25
+   * - 52-bit compare and hit
+     - 130
+   * - wire across the pin channel
+     - 40
+   * - setup and uncertainty
+     - 60
+   * - total against 943
+     - 495
+
+The margin covers the SRAM clock, which arrives early (see Clocks), and the wire of the 64x28 table.
+
+Commands and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice registers the ``cmd_*`` inputs in every cycle. A command executes in cycle t when its registered ``cmd_valid`` is high,
+R1 holds no header, initialization has finished, and the slice has not executed a command since it last saw ``cmd_valid`` low.
+A write drives the SRAM pins in cycle t, so the SRAM writes at the edge that ends it, and a masked word loads at the same edge.
+The header in S2 during t compares against the written data through the bypass. ``cmd_ack`` is registered and high in cycle t+1.
+A read addresses the SRAM in cycle t, its data is registered in t+1, and ``rsp_valid`` is high in t+2.
+
+After reset an address counter owns the six 256x64 SRAMs and the 64x28 SRAM for 256 cycles and writes zeros at every index.
+A header in S1 while the counter runs cannot read the SRAMs, so it is marked with the ``init`` exception and has no lookup and no event.
+The valid bits of the masked entries are cleared by the reset. Their clock gates include the reset in the enable, so the reset reaches them.
+
+The SRAM chip enable is high only in cycles that read or write.
+
+Top
+---
+
+Command buffers
+~~~~~~~~~~~~~~~
+
+Each slice has a buffer of four commands, an asynchronous FIFO whose storage is written in the ``hclk`` domain.
+Its Gray-coded pointers cross through two-stage synchronizers. The core side moves the head into the slice's command register when that register is empty,
+and the read pointer advances at the move. The register drives the ``cmd_*`` ports until ``cmd_ack`` and is cleared in the cycle after it,
+so ``cmd_valid`` is low for at least one cycle between two commands.
+
+No pointer is ever reset while the other side may be reading it. The write pointer is reset only by the core reset, seen in the ``hclk`` domain.
+The core side empties a buffer by loading its read pointer with the synchronized write pointer in every cycle (catch-up) while the core domain is in reset,
+while the tables initialize, and while a fabric flush is in progress. A pointer therefore only moves forward through Gray values,
+and the start of either reset can never make old storage look valid.
+
+Fabric flush
+~~~~~~~~~~~~
+
+A fabric reset is passed to the core domain by a four-phase handshake. The ``hclk`` register ``flush_req`` is set while ``ahb_hresetn`` is low,
+and cleared once the reset has ended and the synchronized ``flush_ack`` is high. The core register ``flush_ack`` follows the synchronized ``flush_req``.
+While ``flush_ack`` is high, the core side empties every buffer by catch-up and marks a table read already presented to a slice as discarded.
+The ``hclk`` side stalls an access that needs the core domain while ``flush_req`` or the synchronized ``flush_ack`` is high.
+The handshake works for a reset of any length.
+
+Reads
+~~~~~
+
+Table and counter reads share one response register in the core domain and a two-phase handshake.
+The ``hclk`` side holds the request (kind, slice, counter) stable and toggles ``req_phase``. The core side sees the synchronized toggle,
+takes the request, and either snapshots the counter or waits for the slice's ``rsp_valid``. It then loads the response register and toggles ``ack_phase``.
+The ``hclk`` side completes the stalled transfer when the synchronized ``ack_phase`` equals ``req_phase``.
+Because the bus is held, at most one read is outstanding.
+
+Each slice has a flag ``read_outstanding``, set when a read command moves into its command register and cleared by ``rsp_valid``,
+and a flag ``read_discard``, set from ``read_outstanding`` when a flush starts. A response that arrives with ``read_discard`` set is dropped.
+During a flush the core side also completes any pending request without data. During a core reset or initialization it does the same with an error bit,
+which gives an ERROR response.
+
+Counters
+~~~~~~~~
+
+Each slice has four 48-bit counters in the ``core_clk`` domain, incremented by its event pulses. A 48-bit counter at 1.06 GHz wraps after more than three days.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``core_clk``
+     - 943 ps
+     - 10 ns
+     - slices, counters, command registers, read response
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite subordinate, registers, command buffer storage and write pointers
+
+The clocks are asynchronous. Scan capture is timed as ``func``.
+
+``core_rst_n`` is synchronized by two stages (edges E1 and E2), registered in the top for each slice (E3) and registered again in the slice (E4).
+The top's own core logic uses the same E3 register. ``ahb_hresetn`` is released synchronously to ``hclk`` and is used directly as that domain's synchronous reset.
+Its copy in the core domain passes only through the flush handshake. Every register has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``core_rst_n``
+     - ``core_clk``
+     - two-stage synchronizer
+   * - core reset
+     - ``hclk``
+     - two-stage synchronizer
+   * - ``init_done`` of each slice
+     - ``hclk``
+     - two-stage synchronizer
+   * - write pointers
+     - ``core_clk``
+     - Gray code, two-stage synchronizers
+   * - read pointers
+     - ``hclk``
+     - Gray code, two-stage synchronizers
+   * - command buffer storage
+     - ``core_clk``
+     - held stable while the synchronized pointers show it full
+   * - ``flush_req``, ``flush_ack``
+     - across
+     - two-stage synchronizers
+   * - ``req_phase`` and request fields
+     - ``core_clk``
+     - toggle through a synchronizer, fields held stable while it is pending
+   * - ``ack_phase`` and response register
+     - ``hclk``
+     - toggle through a synchronizer, data held stable while it is pending
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one core period (943 ps) with ``set_false_path -hold``.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates use the wrapper ``rmt_clock_gate`` around the ASAP7 ICG cell, with ``scan_en`` as the test enable.
+The header pipeline stages are gated by valid, the masked-entry words by their write, the command buffer storage and the response register by their load.
+
+Scan
+~~~~
+
+Scan is mux-D. Flops are swapped to SDFH cells after synthesis and stitched by location. Each slice has six chains and the top its own chains per clock domain,
+at most 800 flops each, with no chain ending on a synchronizer's first stage. The slice chains are brought to block ports directly.
+
+Physical plan
+-------------
+
+Slice
+~~~~~
+
+The slice spans the block from the west edge to the east edge along its own data flow.
+In its own frame (orientation R0) the top-facing edge is the south edge, where the command, response, event, reset, scan and clock pins are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - macro area
+     - 4,301 um2
+     - six 16.72 x 42 um macros and one 14.63 x 6 um macro
+   * - standard-cell area
+     - about 3,000 um2
+     - first cut, 21,000 cells; replaced by the synthesized area
+   * - core area at 54%
+     - about 13,500 um2
+     - (4,301 + 3,000) / 0.54
+   * - core height
+     - 49.41 um
+     - 183 rows of 0.27 um, the 42 um macros plus a command band of 7.4 um
+   * - core width
+     - about 274 um
+     - core area over core height
+   * - macro band
+     - 142.3 um
+     - three pairs of 2 x 16.72 um with a 14 um pin channel each
+
+The six 256x64 macros stand upright in three facing pairs, flush with the north edge, with their pins facing into a shared channel of at least 14 um.
+A channel of that width gets tap cells in its rows, and it holds the bypass, compare and hold cells of both ways.
+The subinterface ways are the two western pairs and the router-MAC ways the eastern pair. The 64x28 macro sits beside the subinterface pairs.
+The west zone holds S1, the key builder and the masked entries. The band between the macros and the south edge carries the command path.
+The east zone holds the merge and output stages. The header bus crosses the macro band on M6 over the macros and in the band beside them.
+
+The slice routes on M1 to M6. Its grid has M1 and M2 rails, M5 straps that also cross each macro to reach its M4 supply pins,
+and M6 straps that are the slice's supply pins.
+
+Block
+~~~~~
+
+The block is one column of eight slices. Slices 0 to 3 sit north of a horizontal top strip in orientation R0, and slices 4 to 7 south of it, mirrored (MX),
+so that every slice's top-facing edge faces the strip. The strip holds the top's logic.
+The top's signals reach slices 0 to 2 and 5 to 7 vertically on M7 over the slices in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - channel between slices
+     - 5.4 um
+     - 20 rows, within the 12 um limit
+   * - edge margins
+     - 5.4 um
+     - port buffers
+   * - top strip height
+     - 16.2 um
+     - 60 rows
+   * - block width
+     - about 285 um
+     - slice width plus two margins
+   * - block height
+     - about 465 um
+     - eight slices, the strip, eight channels and two margins
+   * - aspect
+     - about 1.63
+     - height over width, against about 1.6
+
+The top routes on M1 to M7. Its grid adds M7 straps over the whole block, joined to the slices' M6 pins, and the M7 straps are the block's supply pins.
+The grid ends at M7, because the chip that carries four such blocks owns M8 and M9.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static drop of the requirements is shared between the levels, because their drops add: 1.0% inside the slice and 2.0% at the top.
+Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The slice is fed over its M6 pins.
+The top is fed at points on its M7 straps at the pitch of the chip grid's M8 straps.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters are placed by region so that every point of each level's logic area lies within 25 um of a spare flop and a spare gate.
+A slice has one cluster at mid-height in each macro pin channel, one beside the 64x28 macro, and a grid of at most 35 um pitch over the west and east zones and the band.
+The top has a grid over the strip, the channels and the margins, whose spare flops are clock-tree sinks, and spare flops on both the ``core_clk`` and ``hclk`` trees near the AHB registers.
+Each cluster holds a scan flop on an existing clock leaf and a few NAND2, NOR2, INV, AOI22 and OAI22 cells, sized so that spares are 3 to 4% of the level's cell area.
+
+Revision A1
+-----------
+
+A1 changes M1 and above only. Every lower layer matches A0, and no cell is added, moved or resized.
+
+Change 1 is read as follows. The masked result is still the lowest masked entry that hits, and it wins over an exact hit when its own override flag is set.
+A0 already carries that entry's override flag to the merge stage and reports it in the result, so Change 1 rewires the select of the MAC result.
+
+Change 2 adds STATUS bit 17, a sticky write-one-to-clear bit set when a WRITE_CMD write stalls on a full buffer.
+A0's STATUS register already decodes write-one-to-clear, so Change 2 takes one spare ``hclk`` flop and a few gates.
