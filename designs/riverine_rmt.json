@@ -67,7 +67,8 @@
       "+test=reads",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

@@ -531,7 +531,7 @@ When ``core_rst_n`` falls, the slices enter reset at the fourth ``core_clk`` edg
 From the fifth edge every header in flight is dropped, no header is accepted, and ``out_valid`` is low until the first accepted header after the release leaves.
 Headers that leave before then carry correct results.
 
-Each slice then writes zeros into every entry of its seven SRAMs over 256 cycles and clears the valid bits of its masked entries.
+Each slice then writes zeros into every entry of its seven SRAMs over 256 cycles and clears the control words (valid, override and VRF) of its masked entries. The value and mask words keep their contents.
 Headers sampled at E5 to E259 leave with exception ``init`` and ``l3`` 0. ``init_done`` rises at E260,
 and the header sampled at E260 is the first to be looked up. All SRAM entries then read as 0, which is an invalid entry.
 With the later acceptance, every edge number moves one later.

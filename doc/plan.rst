@@ -109,7 +109,7 @@ A read addresses the SRAM in cycle t, its data is registered in t+1, and ``rsp_v
 
 After reset an address counter owns the six 256x64 SRAMs and the 64x28 SRAM for 256 cycles and writes zeros at every index.
 A header in S1 while the counter runs cannot read the SRAMs, so it is marked with the ``init`` exception and has no lookup and no event.
-The valid bits of the masked entries are cleared by the reset. Their clock gates include the reset in the enable, so the reset reaches them.
+The control words of the masked entries are cleared by the reset. Their clock gates include the reset in the enable, so the reset reaches them.
 
 The SRAM chip enable is high only in cycles that read or write.
 

@@ -170,11 +170,19 @@ package rmt_model_pkg;
     logic [63:0] masked [16][3];
     logic [63:0] masked_known [16][3];
 
+    // masked value and mask words are unknown until written
     function new();
+      for (int e = 0; e < 16; e++) begin
+        for (int word = 0; word < 2; word++) begin
+          masked[e][word] = 64'd0;
+          masked_known[e][word] = 64'd0;
+        end
+      end
       initialize();
     endfunction
 
-    // contents after a core reset: zeroed SRAMs, masked entries invalid and otherwise unknown
+    // contents after a core reset: zeroed SRAMs and cleared masked control words. The masked value
+    // and mask words keep their contents.
     function void initialize();
       for (int w = 0; w < 4; w++) begin
         for (int i = 0; i < 256; i++) begin
@@ -190,11 +198,8 @@ package rmt_model_pkg;
         default_word[i] = 28'd0;
       end
       for (int e = 0; e < 16; e++) begin
-        for (int word = 0; word < 3; word++) begin
-          masked[e][word] = 64'd0;
-          masked_known[e][word] = 64'd0;
-        end
-        masked_known[e][2] = 64'h800;
+        masked[e][2] = 64'd0;
+        masked_known[e][2] = word_mask(7, masked_index(e, 2));
       end
     endfunction
 
@@ -326,6 +331,32 @@ package rmt_model_pkg;
     function void core_reset();
       rmt_order empty;
       rmt_hypothesis first;
+
+      // value and mask words survive, known only where every choice agrees
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        for (int w = 0; w < 2; w++) begin
+          logic [63:0] agreed;
+          logic [63:0] agreed_known;
+          foreach (hypotheses[i]) begin
+            logic [63:0] value;
+            logic [63:0] known_bits;
+            view_order = hypotheses[i].order;
+            view_done = hypotheses[i].done;
+            value = word(7, masked_index(e, w), known_bits);
+            if (i == 0) begin
+              agreed = value;
+              agreed_known = known_bits;
+            end else begin
+              agreed_known &= known_bits & ~(agreed ^ value);
+            end
+          end
+          if (hypotheses.size() > 0) begin
+            base.masked[e][w] = agreed & word_mask(7, masked_index(e, w));
+            base.masked_known[e][w] = agreed_known & word_mask(7, masked_index(e, w));
+          end
+        end
+      end
+
       foreach (orders[i]) begin
         foreach (orders[i].commands[j]) begin
           orders[i].commands[j].dropped = 1;
@@ -497,6 +528,8 @@ package rmt_model_pkg;
       logic [63:0] value_known;
       logic [63:0] mask_known;
       logic [63:0] control_known;
+      logic [63:0] masked_words [MASKED_ENTRIES][3];
+      logic [63:0] masked_bits [MASKED_ENTRIES][3];
       bit found;
       bit l3_enable;
       bit mac_hit;
@@ -545,11 +578,31 @@ package rmt_model_pkg;
           exact_vrf = entry[61:52];
         end
       end
+
+      // masked words as seen by this choice, built in one pass over its executed commands
       for (int e = 0; e < MASKED_ENTRIES; e++) begin
-        control = word(7, masked_index(e, 2), control_known);
+        for (int w = 0; w < 3; w++) begin
+          masked_words[e][w] = base.get(7, masked_index(e, w));
+          masked_bits[e][w] = base.known(7, masked_index(e, w));
+        end
+      end
+      for (int i = 0; i < view_done; i++) begin
+        rmt_command c;
+        c = view_order.commands[i];
+        if (!c.read && c.target == 7 && word_mask(7, c.index) != 0) begin
+          masked_words[c.index[3:0]][c.index[5:4]] = c.data & word_mask(7, c.index);
+          masked_bits[c.index[3:0]][c.index[5:4]] = '1;
+        end
+      end
+
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        control = masked_words[e][2];
+        control_known = masked_bits[e][2];
         if (!result.masked_hit && control_known[11] && control[11]) begin
-          value = word(7, masked_index(e, 0), value_known);
-          mask = word(7, masked_index(e, 1), mask_known);
+          value = masked_words[e][0];
+          value_known = masked_bits[e][0];
+          mask = masked_words[e][1];
+          mask_known = masked_bits[e][1];
           if (value_known[59:0] != '1 || mask_known[59:0] != '1 || control_known[10:0] != '1) begin
             unknown = 1;
           end

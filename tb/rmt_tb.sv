@@ -119,8 +119,11 @@ module rmt_tb;
 
   // watchdog
   initial begin
-    #(30000.0);
-    $display("BENCH FAIL watchdog: the run did not finish within 30 us");
+    real limit_us;
+    #1;
+    limit_us = (test_name == "tables") ? 60.0 : 30.0;
+    #(limit_us * 1000.0 - 1.0);
+    $display("BENCH FAIL watchdog: the run did not finish within %0.0f us", limit_us);
     $finish;
   end
 
@@ -645,85 +648,57 @@ module rmt_tb;
     end
   endtask
 
-  // write ordering at the idle-slot edge, one table kind per slice
-
-  function automatic void bypass_write(int k, int step, logic [191:0] probe);
-    logic [59:0] key;
-    logic [59:0] all;
-    int entry;
-    all = '1;
-    case (k % 4)
-      0: bench.put_subif(k, probe, (k < 4) ? 2 : 0, 'h10 + step, 4, 1, step % 4 != 3);
-      1: bench.put_mac(k, probe, (k < 4) ? 1 : 0, (step % 2 == 0) ? 5 : 4, step % 3 != 2);
-      2: bench.put_default(k, 50 + k, 'h20 + step, step % 4, 1, step % 3 != 2);
-      default: begin
-        key = mac_key(probe);
-        entry = (k < 4) ? 3 : 11;
-        case (step % 8)
-          0: bench.write_table(k, 7, masked_index(entry, 0), {4'd0, key ^ 60'd1});
-          1: bench.write_table(k, 7, masked_index(entry, 1), {4'd0, all ^ 60'd1});
-          2: bench.write_table(k, 7, masked_index(entry, 2), masked_control(10'd5, 0, 1));
-          3: bench.write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 1, 1));
-          4: bench.write_table(k, 7, masked_index(entry, 1), {4'd0, all});
-          5: bench.write_table(k, 7, masked_index(entry, 0), {4'd0, key});
-          6: bench.write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 1, 0));
-          default: bench.write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 0, 1));
-        endcase
-      end
-    endcase
-  endfunction
+  // write ordering at the idle-slot edge: every table kind on every slice, in single and then
+  // in consecutive idle slots
 
   task automatic test_bypass();
     logic [191:0] probe [SLICES];
-    logic [59:0] all;
     int step [SLICES];
-    all = '1;
+    int round;
+    bit writing;
     for (int k = 0; k < SLICES; k++) begin
-      if (k < 4) begin
-        set_periodic(k, 4 * k, 1);
-      end else begin
-        set_periodic(k, 4 * (k - 4) + 2, (k % 2 == 0) ? 2 : 3);
-      end
+      set_periodic(k, 2 * k, 1);
       probe[k] = bench.header_of(50 + k, 1, 'h100 + k, 0, 48'h0200_CC00_0000 + k);
       bench.add_probe(k, probe[k]);
-      step[k] = 0;
     end
     bench.traffic_on = 1;
     bring_up();
-    for (int k = 0; k < SLICES; k++) begin
-      case (k % 4)
-        0: bench.put_default(k, 50 + k, 'h350 + k, 3, 1);
-        1: begin
-          bench.put_subif(k, probe[k], 0, 'h150 + k, 4, 1);
-          bench.put_mac(k, probe[k], (k < 4) ? 1 : 0, 4);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int k = 0; k < SLICES; k++) begin
+          set_periodic(k, 2 * k + 1, 2 + k % 2);
         end
-        2: begin
-        end
-        default: begin
-          bench.put_subif(k, probe[k], 0, 'h150 + k, 4, 1);
-          bench.put_masked(k, (k < 4) ? 3 : 11, mac_key(probe[k]), all, 4, 0);
-        end
-      endcase
-    end
-    wait_settled();
-    for (int round = 0; round < 18; round++) begin
+      end
       for (int k = 0; k < SLICES; k++) begin
-        bypass_write(k, step[k], probe[k]);
-        step[k]++;
+        step[k] = 0;
       end
-      if (round % 3 == 2) begin
-        int k;
-        k = round % SLICES;
-        repeat (3) begin
-          bypass_write(k, step[k], probe[k]);
-          step[k]++;
+      round = 0;
+      do begin
+        writing = 0;
+        for (int k = 0; k < SLICES; k++) begin
+          if (bench.bypass_write(k, step[k], probe[k], (3 * k + 1 + 8 * pass) % 16, pass)) begin
+            step[k]++;
+            writing = 1;
+          end
         end
-      end
-      while (bench.ahb_queue.size() > 4) begin
-        @(negedge hclk);
-      end
+
+        // a burst to one slice keeps several of its commands queued
+        round++;
+        if (round % 4 == 2) begin
+          int k;
+          k = (round / 4 + pass) % SLICES;
+          repeat (2) begin
+            if (bench.bypass_write(k, step[k], probe[k], (3 * k + 1 + 8 * pass) % 16, pass)) begin
+              step[k]++;
+            end
+          end
+        end
+        while (bench.ahb_queue.size() > 4) begin
+          @(negedge hclk);
+        end
+      end while (writing);
+      wait_settled();
     end
-    wait_settled();
     wait_cycles(40);
   endtask
 
@@ -1165,6 +1140,106 @@ module rmt_tb;
     wait_cycles(40);
   endtask
 
+  // every masked word and both halves of every SRAM table, written, read back and looked up
+  // around a core reset
+
+  // one pass through the probe list once the tables have settled
+  task automatic sweep(int length);
+    wait_settled();
+    wait_cycles(length * 16 / 15 + 16);
+  endtask
+
+  // traffic stops while tables are read, so that every cycle is an idle slot
+  task automatic read_quietly(bit buckets, int first_word, int last_word);
+    bench.traffic_on = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (buckets) begin
+        bench.read_buckets(k);
+      end
+      bench.read_masked(k, first_word, last_word);
+    end
+    wait_bus_idle();
+    bench.traffic_on = 1;
+  endtask
+
+  task automatic test_tables();
+    for (int k = 0; k < SLICES; k++) begin
+      set_periodic(k, 2 * k, 1);
+    end
+    bench.traffic_on = 1;
+    bring_up();
+
+    // SRAM entries and masked entries in ascending order, looked up and read back
+    for (int k = 0; k < SLICES; k++) begin
+      bench.add_buckets(k);
+      bench.new_control(k, 0);
+      bench.new_values(k, 0);
+      bench.probe_buckets(k);
+      bench.add_sweep(k);
+    end
+    for (int e = 0; e < MASKED_ENTRIES; e++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        for (int word = 0; word < 3; word++) begin
+          bench.write_masked_word(k, e, word);
+        end
+      end
+    end
+    sweep(bench.probes[0].size());
+    read_quietly(0, 0, 3);
+
+    // core reset alone: the SRAM entries miss and read as 0, and so does every masked control word
+    request_core_reset(1);
+    wait_until_cycle(bench.reset_fall + 20);
+    request_core_reset(0);
+    wait_core_ready();
+    for (int k = 0; k < SLICES; k++) begin
+      bench.probe_buckets(k);
+    end
+    sweep(64);
+    read_quietly(1, 2, 2);
+
+    // control words alone, in descending entry order: the kept value and mask words hit again
+    for (int k = 0; k < SLICES; k++) begin
+      bench.new_control(k, 1);
+      bench.probes[k].delete();
+      bench.add_sweep(k);
+    end
+    for (int e = MASKED_ENTRIES - 1; e >= 0; e--) begin
+      for (int k = 0; k < SLICES; k++) begin
+        bench.write_masked_word(k, e, 2);
+      end
+    end
+    sweep(bench.probes[0].size());
+
+    // new value and mask words in descending entry order, and commands to every other table,
+    // before the control words are read back
+    for (int k = 0; k < SLICES; k++) begin
+      bench.new_values(k, 1);
+    end
+    for (int word = 0; word < 2; word++) begin
+      for (int e = MASKED_ENTRIES - 1; e >= 0; e--) begin
+        for (int k = 0; k < SLICES; k++) begin
+          bench.write_masked_word(k, e, word);
+        end
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int target = 0; target < 7; target++) begin
+        logic [7:0] index;
+        index = bench.random_index(target);
+        bench.write_table(k, target, index, bench.random_data(target, index));
+        bench.post_table_read(k, target, index);
+      end
+      for (int e = 0; e < MASKED_ENTRIES; e += 5) begin
+        bench.write_table(k, 7, masked_index(e, 3), bench.rng.next());
+      end
+      bench.probes[k].delete();
+      bench.add_sweep(k);
+    end
+    sweep(bench.probes[0].size());
+    read_quietly(0, 0, 2);
+  endtask
+
   // random mix, including fabric resets
 
   task automatic test_random();
@@ -1249,6 +1324,7 @@ module rmt_tb;
       "reads": test_reads();
       "registers": test_registers();
       "random": test_random();
+      "tables": test_tables();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

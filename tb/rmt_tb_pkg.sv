@@ -156,6 +156,12 @@ package rmt_tb_pkg;
     int transfer_serial [int];
     int command_serial;
     bit masked_ready [SLICES][16];
+    logic [59:0] masked_value [SLICES][16];
+    logic [59:0] masked_mask [SLICES][16];
+    logic [11:0] masked_control_word [SLICES][16];
+    logic [191:0] bucket_probe [SLICES][$];
+    int bucket_target [SLICES][$];
+    logic [7:0] bucket_index [SLICES][$];
 
     function new(int seed, bit override_wins);
       failures = 0;
@@ -603,6 +609,176 @@ package rmt_tb_pkg;
       for (int k = 0; k < SLICES; k++) begin
         for (int e = 0; e < 16; e++) begin
           masked_ready[k][e] = 0;
+        end
+      end
+    endfunction
+
+    // bypass script: every step changes the result of the slice's probe header
+    function bit bypass_write(int k, int step, logic [191:0] probe, int entry, int pass);
+      logic [59:0] key;
+      logic [59:0] all;
+      logic [59:0] flip;
+      int way;
+      all = '1;
+      key = mac_key(probe);
+      flip = 60'd1 << ((7 * k + 29 * pass + 3) % 60);
+
+      // subinterface ways, each left invalid for the next
+      if (step < 12) begin
+        way = (step / 3 + k + pass) % 4;
+        case (step % 3)
+          0: put_subif(k, probe, way, 'h100 * way + 16 * pass + k, 4, 1);
+          1: put_subif(k, probe, way, 'h800 + 'h100 * way + k, 5, 0);
+          default: put_subif(k, probe, way, 'h0F0 + way, 4, 1, 0);
+        endcase
+        return 1;
+      end
+
+      // default entry, left valid so that MAC VRFs are compared
+      if (step < 15) begin
+        case (step)
+          12: put_default(k, int'(probe[5:0]), 'h300 + k, 4, 1);
+          13: put_default(k, int'(probe[5:0]), 'h3F0 - k, 6, 0);
+          default: put_default(k, int'(probe[5:0]), 'h310 + k, 4, 1);
+        endcase
+        return 1;
+      end
+
+      // router-MAC ways
+      if (step < 21) begin
+        way = (step - 15) / 3;
+        case ((step - 15) % 3)
+          0: put_mac(k, probe, way, 4);
+          1: put_mac(k, probe, way, 5);
+          default: put_mac(k, probe, way, 4, 0);
+        endcase
+        return 1;
+      end
+
+      // masked words of one entry, which is invalid before step 23
+      case (step)
+        21: write_table(k, 7, masked_index(entry, 0), {4'd0, key});
+        22: write_table(k, 7, masked_index(entry, 1), {4'd0, all});
+        23: write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 0, 1));
+        24: write_table(k, 7, masked_index(entry, 2), masked_control(10'd5, 1, 1));
+        25: write_table(k, 7, masked_index(entry, 0), {4'd0, key ^ flip});
+        26: write_table(k, 7, masked_index(entry, 1), {4'd0, all ^ flip});
+        27: write_table(k, 7, masked_index(entry, 1), {4'd0, all});
+        28: write_table(k, 7, masked_index(entry, 0), {4'd0, key});
+        29: write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 1, 0));
+        default: return 0;
+      endcase
+      return 1;
+    endfunction
+
+    function logic [191:0] header_for_key(logic [59:0] key, int port);
+      return header_of(port, 1, int'(key[59:48]), 0, key[47:0]);
+    endfunction
+
+    // a random header whose bucket in a table lies in the lower or upper half of its indexes
+    function logic [191:0] bucket_header(int target, bit upper);
+      logic [191:0] header;
+      logic [7:0] index;
+      do begin
+        header = random_header();
+        if (target < 4) begin
+          index = subif_hash(subif_key(header), target);
+        end else begin
+          index = mac_hash(mac_key(header), target - 4);
+        end
+      end while (index[7] != upper);
+      return header;
+    endfunction
+
+    // a valid entry in the lower and in the upper half of every SRAM table, each with a header that hits it
+    function void add_buckets(int k);
+      for (int target = 0; target < 7; target++) begin
+        for (int upper = 0; upper < 2; upper++) begin
+          logic [191:0] header;
+          logic [7:0] index;
+          if (target < 4) begin
+            header = bucket_header(target, upper);
+            index = subif_hash(subif_key(header), target);
+            put_subif(k, header, target, 'h400 + 16 * target + 8 * upper + k, 3, 1);
+          end else if (target < 6) begin
+            header = bucket_header(target, upper);
+            index = mac_hash(mac_key(header), target - 4);
+            put_mac(k, header, target - 4, 3);
+          end else begin
+            header = random_header();
+            header[5:0] = upper ? 6'(40 + k) : 6'(16 + k);
+            index = {2'b00, header[5:0]};
+            put_default(k, int'(header[5:0]), 'h500 + 8 * upper + k, 3, 1);
+          end
+          bucket_probe[k].push_back(header);
+          bucket_target[k].push_back(target);
+          bucket_index[k].push_back(index);
+        end
+      end
+    endfunction
+
+    function void read_buckets(int k);
+      foreach (bucket_target[k][i]) begin
+        post_table_read(k, bucket_target[k][i], bucket_index[k][i]);
+      end
+    endfunction
+
+    function void probe_buckets(int k);
+      probes[k].delete();
+      foreach (bucket_probe[k][i]) begin
+        add_probe(k, bucket_probe[k][i]);
+      end
+    endfunction
+
+    // control words with a random VRF, and override set unless told otherwise
+    function void new_control(int k, bit random_override);
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        masked_control_word[k][e] = masked_control(10'(1 + rng.below(1023)), random_override ? rng.chance(50) : 1'b1, 1);
+      end
+    endfunction
+
+    // distinct values, and a random mask or the inverse of the last one
+    function void new_values(int k, bit invert_mask);
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        bit unique_value;
+        do begin
+          masked_value[k][e] = 60'(rng.next());
+          unique_value = 1;
+          for (int f = 0; f < e; f++) begin
+            if (masked_value[k][f] == masked_value[k][e]) begin
+              unique_value = 0;
+            end
+          end
+        end while (!unique_value);
+        masked_mask[k][e] = invert_mask ? ~masked_mask[k][e] : 60'(rng.next());
+      end
+    endfunction
+
+    function void write_masked_word(int k, int entry, int word);
+      logic [63:0] unused;
+      unused = rng.next();
+      case (word)
+        0: write_table(k, 7, masked_index(entry, 0), {unused[63:60], masked_value[k][entry]});
+        1: write_table(k, 7, masked_index(entry, 1), {unused[63:60], masked_mask[k][entry]});
+        default: write_table(k, 7, masked_index(entry, 2), {unused[63:12], masked_control_word[k][entry]});
+      endcase
+    endfunction
+
+    // each masked entry's value, and every header one bit away from it
+    function void add_sweep(int k);
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        add_probe(k, header_for_key(masked_value[k][e], e));
+        for (int b = 0; b < 60; b++) begin
+          add_probe(k, header_for_key(masked_value[k][e] ^ (60'd1 << b), e));
+        end
+      end
+    endfunction
+
+    // word 3 must read as 0, and index bits 7:6 are ignored
+    function void read_masked(int k, int first_word, int last_word);
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        for (int word = first_word; word <= last_word; word++) begin
+          post_table_read(k, 7, masked_index(e, word) | {2'(rng.below(4)), 6'd0});
         end
       end
     endfunction
