@@ -1,0 +1,54 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export BLOCK_DIR := $(PROJECT_DIR)/flow/riverine_rmt
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+export SLICE_VIEWS := $(PROJECT_DIR)/build/rmt_slice/views
+
+# design
+export DESIGN_NAME = riverine_rmt
+export DESIGN_NICKNAME = riverine_rmt
+export PLATFORM = asap7
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SYNTH_BLACKBOXES = rmt_slice
+export SDC_FILE = $(PROJECT_DIR)/constraints/riverine_rmt_flow.sdc
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rmt_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rmt_slice_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rmt_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rmt_slice_fast.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# floorplan
+export TOP_STRIP = 16.2
+export SLICE_CHANNEL = 5.4
+export BLOCK_MARGIN = 5.4
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.300
+export M6_STRAP_OFFSET = 0.513
+export M7_STRAP_PITCH = 10.8
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl

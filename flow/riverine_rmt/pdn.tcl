@@ -1,0 +1,29 @@
+# supply connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M7 straps are the block's supply pins. The chip above owns M8 and M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+# rails, and straps in the strip, the channels and the margins
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset $::env(M6_STRAP_OFFSET)
+
+# straps over the whole block, slices included
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $::env(M7_STRAP_PITCH) -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via array between M6 and M7 breaks the V6 spacing rule, so its cuts are spread.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The slices' M6 supply pins join the M7 straps above them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rmt_slice -halo {1.0 1.0 1.0 1.0}
+# spread cuts, as for the core grid
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}

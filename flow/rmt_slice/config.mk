@@ -1,0 +1,61 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export BLOCK_DIR := $(PROJECT_DIR)/flow/rmt_slice
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# design
+export DESIGN_NAME = rmt_slice
+export DESIGN_NICKNAME = rmt_slice
+export PLATFORM = asap7
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmt_slice_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# floorplan
+export UTILIZATION = 0.54
+export COMMAND_BAND = 7.41
+export DIE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PIN_CHANNEL = 14.04
+export SUBINTERFACE_MACROS = *subif_way*
+export ROUTER_MAC_MACROS = *mac_way*
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.300
+export M6_STRAP_OFFSET = 0.513
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# clock
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export FLOW_SDC = $(SDC_FILE)

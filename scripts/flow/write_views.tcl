@@ -1,0 +1,18 @@
+# One corner a session: with several loaded, every view gets the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+
+# The views are written without the clock's driving cell, which the timing model would count into every arc.
+set ::env(RMT_TIMING_VIEW) 1
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name rmt_slice_$corner $::env(VIEW_DIR)/rmt_slice_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rmt_slice.lef
+}
