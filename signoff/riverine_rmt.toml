@@ -35,8 +35,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
+# scan ports in functional mode, where the specification gives no budget: 30% of their clock, as in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset is an asynchronous input, synchronized by two stages"
+
+[[fault]]
+patch = "tests/faults/xprop_output_valid_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"

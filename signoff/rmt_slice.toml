@@ -28,3 +28,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# port budgets of the slice, derived from the top's in the constraints' own notes
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.04]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.04]
+
+[[timing.port]]
+name = ["rst_n", "cmd_*"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["cmd_ack", "rsp_*", "evt_*", "init_done"]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.473]
+output_ns = [0.0, 0.473]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.19]
+output_ns = [0.0, 3.19]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
