@@ -254,6 +254,7 @@ package rmt_model_pkg;
     int epoch;
     int serial;
     bit dropped;
+    bit abandoned;
     logic [63:0] read_values[$];
     logic [63:0] read_known[$];
     rmt_order read_orders[$];
@@ -785,11 +786,62 @@ package rmt_model_pkg;
       return matched;
     endfunction
 
+    // an abandoned read changes no table and is never answered, so it is removed once every choice
+    // holding it has passed it. Otherwise the choices split again at each fabric reset that catches a read.
+    function void forget_abandoned();
+      rmt_order merged[$];
+      rmt_hypothesis next[$];
+      bit changed;
+      changed = 0;
+      foreach (orders[i]) begin
+        int lowest;
+        lowest = orders[i].commands.size();
+        foreach (hypotheses[h]) begin
+          if (hypotheses[h].order == orders[i] && hypotheses[h].done < lowest) begin
+            lowest = hypotheses[h].done;
+          end
+        end
+        for (int j = lowest - 1; j >= 0; j--) begin
+          if (orders[i].commands[j].read && orders[i].commands[j].abandoned) begin
+            orders[i].commands.delete(j);
+            foreach (hypotheses[h]) begin
+              if (hypotheses[h].order == orders[i]) begin
+                hypotheses[h].done--;
+              end
+            end
+            changed = 1;
+          end
+        end
+      end
+      if (!changed) begin
+        return;
+      end
+      foreach (hypotheses[h]) begin
+        rmt_order order;
+        bit found;
+        order = hypotheses[h].order;
+        found = 0;
+        foreach (merged[m]) begin
+          if (!found && merged[m].same(order)) begin
+            order = merged[m];
+            found = 1;
+          end
+        end
+        if (!found) begin
+          merged.push_back(order);
+        end
+        add(next, order, hypotheses[h].done, hypotheses[h].just_executed);
+      end
+      orders = merged;
+      hypotheses = next;
+    endfunction
+
     // moves the commands that every choice has executed into the base tables
     function void commit();
       rmt_order alive[$];
       int lowest;
       int common;
+      forget_abandoned();
       foreach (hypotheses[i]) begin
         bit seen_before;
         seen_before = 0;

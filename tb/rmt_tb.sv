@@ -938,7 +938,77 @@ module rmt_tb;
       bench.post_table_read(1, 6, 8'(10 + i));
     end
     wait_settled();
+
+    // reset 4: a read already presented to slice 5, swept across its idle slot
+    for (int r = 0; r < 4; r++) begin
+      bench.write_table(5, 1, 8'h40 + 8'(r), read_case_value(1, 5, r));
+      bench.write_table(5, 1, 8'h80 + 8'(r), read_case_value(3, 5, r));
+      bench.write_table(2, 1, 8'h80 + 8'(r), read_case_value(2, 2, r));
+    end
+    wait_settled();
+    for (int lead = 1; lead <= 8; lead++) begin
+      discarded_read(lead, 0, 2 * lead);
+      discarded_read(lead, 1, 2 * lead + 1);
+    end
+    wait_settled();
     wait_cycles(60);
+  endtask
+
+  function automatic logic [63:0] read_case_value(int role, int k, int r);
+    return {8'h5A, 8'(role), 8'(r), 8'(k), 8'hC3, 8'(role), 8'(r), 8'(k)};
+  endfunction
+
+  // the read is posted lead cycles ahead of an idle slot of slice 5, so that it reaches the command
+  // register around that slot and may wait there for the next one when the reset arrives
+  task automatic discarded_read(int lead, bit same_first, int round);
+    logic [63:0] lost;
+    logic [63:0] wanted [2];
+    int slices [2];
+    logic [7:0] indexes [2];
+    int ids[$];
+    int start;
+    ahb_transfer t;
+    lost = read_case_value(1, 5, round % 4);
+    void'(bench.post(bench.slice_address(5, 'h0C), 1, {21'd0, 3'd1, 8'h40 + 8'(round % 4)}));
+    wait_bus_idle();
+
+    // stalled read, then ahb_hresetn for three hclk cycles
+    wait_slot_phase(5, 16 - lead);
+    void'(bench.post(bench.slice_address(5, 'h10), 0, 32'd0));
+    while (!(data_on && data_phase.addr == bench.slice_address(5, 'h10))) begin
+      @(negedge core_clk);
+    end
+    start = data_phase.start_cycle;
+    wait_until_cycle(start + 5);
+    fabric_reset(3);
+    $display("fabric reset 4.%0d sampled at cycle %0d, read started %0d cycles before an idle slot of slice 5", round,
+             bench.last_fabric_cycle, (16 - ((start - bench.traffic_offset[5]) % 16 + 16) % 16) % 16);
+
+    // another slice and then slice 5, or slice 5 first
+    slices[same_first] = 2;
+    slices[!same_first] = 5;
+    for (int i = 0; i < 2; i++) begin
+      indexes[i] = 8'h80 + 8'((round + i) % 4);
+      wanted[i] = read_case_value(slices[i] == 5 ? 3 : 2, slices[i], (round + i) % 4);
+      ids.push_back(bench.post(bench.slice_address(slices[i], 'h0C), 1, {21'd0, 3'd1, indexes[i]}));
+      ids.push_back(bench.post(bench.slice_address(slices[i], 'h10), 0, 32'd0));
+      ids.push_back(bench.post(12'h008, 0, 32'd0));
+    end
+    wait_bus_idle();
+    for (int i = 0; i < 2; i++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] expected_word;
+        logic [31:0] lost_word;
+        wait_transfer(ids[3 * i + 1 + half], t);
+        expected_word = half ? wanted[i][63:32] : wanted[i][31:0];
+        lost_word = half ? lost[63:32] : lost[31:0];
+        if (t.response != RESPONSE_OKAY || t.rdata != expected_word) begin
+          bench.fail($sformatf("read %0d of slice %0d after fabric reset 4.%0d: %s 0x%08h, expected OKAY 0x%08h%s",
+                               i, slices[i], round, t.response == RESPONSE_OKAY ? "OKAY" : "not OKAY", t.rdata,
+                               expected_word, t.rdata == lost_word ? " (the discarded read's data)" : ""));
+        end
+      end
+    end
   endtask
 
   // reads and writes interleaved on idle and busy links

@@ -312,6 +312,7 @@ package rmt_tb_pkg;
         command.push_cycle = t.start_cycle;
         command.serial = command_serial++;
         command.dropped = 0;
+        command.abandoned = 0;
         model[k].push(command);
         started_read[t.id] = command;
         transfer_serial[t.id] = command.serial;
@@ -348,6 +349,9 @@ package rmt_tb_pkg;
       rmt_command command;
 
       ahb_notes[t.id] = t;
+      if (t.response == RESPONSE_ABORTED && started_read.exists(t.id)) begin
+        started_read[t.id].abandoned = 1;
+      end
       if (t.response == RESPONSE_NONE || t.response == RESPONSE_ABORTED) begin
         return;
       end
