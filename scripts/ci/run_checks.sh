@@ -46,6 +46,10 @@ step slice-early verdict build/ci/slice_early run signoff/rmt_slice.toml --early
 step slice-place make rmt_slice-place NUM_CORES=8
 step floorplan make check-floorplan
 step floorplan-fails make check-floorplan-fails
+step scan make check-scan-rmt_slice
+step scan-fails make check-scan-fails
+step slvt make check-slvt-rmt_slice
+step slvt-fails make check-slvt-fails
 step top-synth make build/riverine_rmt/netlist.v NUM_CORES=8
 step top-early verdict build/ci/top_early run signoff/riverine_rmt.toml --early build/riverine_rmt/netlist.v \
     --out build/ci/signoff_top_early
