@@ -52,7 +52,7 @@ Plan review
      - A spare grid of 35 um cannot land in all three 14 um pin channels, leaving points over 40 um from a spare.
      - serious
      - Clusters placed by region, one in each pin channel.
-     - spare-cell coverage script on both placed levels (not built yet)
+     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). No spares are placed yet, so it fails on both levels today.
    * - R8
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
@@ -62,7 +62,7 @@ Plan review
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor
      - Six chains per slice, at most 800 flops each.
-     - scan shift simulation and the floorplan and scan check (not built yet)
+     - scan shift simulation through every chain (``make check-scan-rmt_slice``, ``check-scan-riverine_rmt``) and the chain lengths in the floorplan check. Six chains of 671 or 672 flops per slice.
    * - R10
      - A masked control word gated by its write never saw the synchronous reset, so a valid entry survived a core reset.
      - minor
@@ -82,12 +82,12 @@ Plan review
      - The top's spare flops in the channels and margins had no clock leaf nearby.
      - minor
      - They are clock-tree sinks in A0.
-     - spare-cell script, which checks that every spare flop's clock pin is on a clock net (not built yet)
+     - spare-cell script, which checks that every spare flop's clock pin is on a clock net. No spares are placed yet.
    * - R14
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session.
-     - flat-timing script across both levels (not built yet)
+     - views written without the clock's driving cell, one corner per session (``scripts/flow/write_views.tcl``). The flat-timing script is not built yet.
 
 Second review cases
 -------------------
@@ -115,7 +115,7 @@ Second review cases
      - A table read presented to a slice survived a short fabric reset, and its response answered the next AHB read with wrong data.
      - serious
      - The core marks a read presented or in flight at the flush as discarded and drops its response. The request and acknowledge phases are aligned before a new read is taken.
-     - bench run ``test=fabric_reset``
+     - bench run ``test=fabric_reset``, which resets the fabric at eight offsets while a read waits in a busy slice's command register
    * - C4
      - An untagged header with a leftover value in its outer VID field missed a router MAC installed with VID 0.
      - serious
@@ -123,6 +123,6 @@ Second review cases
      - bench run ``test=lookup``
    * - C5
      - An exact edge count to the first accepted header cannot hold when ``core_rst_n`` rises within the synchronizer's window.
-     - minor
+     - serious
      - Acceptance begins at E5, or at E6 when the rise falls in the window. A parser starts at E6.
      - bench run ``test=core_reset``, which accepts either edge and requires nothing earlier
