@@ -38,9 +38,10 @@ inputs_netlist = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/$(1)/config.mk:design f
 	flow/$(1)/config.mk:synthesis
 inputs_synth = build/$(1)/netlist.key $(wildcard constraints/*.sdc) $(call inputs_views,$(1))
 inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/config.mk:power flow/$(1)/outline.tcl \
-	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/common/pins.tcl flow/common/scan.tcl
-inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/scan.tcl) \
-	flow/common/supplies.tcl
+	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/fastroute.tcl) flow/common/pins.tcl \
+	flow/common/scan.tcl
+inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/registers.tcl) \
+	$(wildcard flow/$(1)/scan.tcl) flow/common/supplies.tcl
 inputs_place = build/$(1)/globalplace.key
 inputs_views = $(if $(filter riverine_rmt,$(1)),$(wildcard build/rmt_slice/views/*))
 STAGES = netlist synth floorplan globalplace place

@@ -29,21 +29,25 @@ module rmt_command (
   output reg  [63:0] rsp_data
 );
 
+  // table initialization
+  wire init_done_next = rst_q & (init_done | (init_index == 8'd255));
+
+  assign init_active = rst_q & ~init_done;
+
   // command register
   reg       cmd_valid_q;
   reg       cmd_read_q;
   reg [2:0] cmd_target_q;
 
+  // the data register holds zeros while the tables initialize, so every macro takes its
+  // write data from this one bus without a gate of its own
   always @(posedge core_clk) begin
     cmd_valid_q <= cmd_valid;
     cmd_read_q <= cmd_read;
     cmd_target_q <= cmd_target;
     cmd_index_q <= cmd_index;
-    cmd_data_q <= cmd_data;
+    cmd_data_q <= {64{init_done_next}} & cmd_data;
   end
-
-  // table initialization
-  assign init_active = rst_q & ~init_done;
 
   always @(posedge core_clk) begin
     if (!rst_q) begin
@@ -101,20 +105,25 @@ module rmt_command (
     read_index_q <= cmd_index_q[5:0];
   end
 
-  reg [63:0] read_data;
+  // read data, gated per table and collected west to east in the order of the macro pairs,
+  // so that one 64-bit bus runs along the band instead of every way meeting at one mux.
+  // the partial words are kept through synthesis, which would otherwise regroup the tables.
+  wire [7:0] read_select = 8'd1 << read_target_q;
 
-  always @* begin
-    case (read_target_q)
-      3'd0: read_data = subif_read_data0;
-      3'd1: read_data = subif_read_data1;
-      3'd2: read_data = subif_read_data2;
-      3'd3: read_data = subif_read_data3;
-      3'd4: read_data = mac_read_data0;
-      3'd5: read_data = mac_read_data1;
-      3'd6: read_data = {36'd0, default_read_data};
-      default: read_data = masked_read_data;
-    endcase
-  end
+  (* keep *)
+  wire [63:0] west_read_data = ({64{read_select[7]}} & masked_read_data)
+                             | ({64{read_select[6]}} & {36'd0, default_read_data});
+  (* keep *)
+  wire [63:0] pair0_read_data = west_read_data
+                              | ({64{read_select[0]}} & subif_read_data0)
+                              | ({64{read_select[1]}} & subif_read_data1);
+  (* keep *)
+  wire [63:0] pair1_read_data = pair0_read_data
+                              | ({64{read_select[2]}} & subif_read_data2)
+                              | ({64{read_select[3]}} & subif_read_data3);
+  wire [63:0] read_data = pair1_read_data
+                        | ({64{read_select[4]}} & mac_read_data0)
+                        | ({64{read_select[5]}} & mac_read_data1);
 
   wire rsp_clk;
 

@@ -21,14 +21,13 @@ module rmt_mac_way (
   wire        sram_ce    = init_active | lookup_enable | command_select;
   wire        sram_we    = init_active | command_write;
   wire [7:0]  sram_addr  = lookup_enable ? lookup_address : (init_active ? init_index : command_index);
-  wire [63:0] sram_wdata = init_active ? 64'd0 : command_data;
 
   rmt_sram_256x64 u_sram (
     .clk   (core_clk),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (sram_wdata),
+    .wdata (command_data),
     .rdata (read_data)
   );
 

@@ -11,13 +11,16 @@ module rmt_masked_table #(
   input  wire [59:0]                  r2_key,
   input  wire [5:0]                   read_index,
   output reg  [63:0]                  read_data,
-  output reg  [MASKED_ENTRIES-1:0]    r3_hit,
-  output wire [MASKED_ENTRIES-1:0]    entry_override,
-  output wire [MASKED_ENTRIES*10-1:0] entry_vrf
+  output wire                         r3_hit,
+  output reg  [3:0]                   r3_index,
+  output wire                         r3_override,
+  output reg  [9:0]                   r3_vrf
 );
 
   wire [MASKED_ENTRIES-1:0]    entry_hit;
   wire [MASKED_ENTRIES-1:0]    entry_valid;
+  wire [MASKED_ENTRIES-1:0]    entry_override;
+  wire [MASKED_ENTRIES*10-1:0] entry_vrf;
   wire [MASKED_ENTRIES*60-1:0] entry_value;
   wire [MASKED_ENTRIES*60-1:0] entry_mask;
 
@@ -54,21 +57,54 @@ module rmt_masked_table #(
     end
   endgenerate
 
+  reg [MASKED_ENTRIES-1:0] r3_entry_hit;
+
   always @(posedge r3_clk) begin
-    r3_hit <= entry_hit;
+    r3_entry_hit <= entry_hit;
   end
 
+  // s3 priority, lowest entry first. the select sits beside the entries, so only the
+  // winner's fields cross the macro band to the merge stage.
+  // the vrf and override of the winner are read from the entry flops in s3. a control
+  // write lands one cycle after the s2 compare that saw it through the bypass, so the
+  // compare and these fields always agree
+  reg [MASKED_ENTRIES-1:0] first;
+  reg                      earlier;
+  integer                  i;
+
+  always @* begin
+    earlier = 1'b0;
+    for (i = 0; i < MASKED_ENTRIES; i = i + 1) begin
+      first[i] = r3_entry_hit[i] & ~earlier;
+      earlier = earlier | r3_entry_hit[i];
+    end
+  end
+
+  integer j;
+
+  always @* begin
+    r3_index = 4'd0;
+    r3_vrf = 10'd0;
+    for (j = 0; j < MASKED_ENTRIES; j = j + 1) begin
+      r3_index = r3_index | ({4{first[j]}} & j[3:0]);
+      r3_vrf = r3_vrf | ({10{first[j]}} & entry_vrf[j*10 +: 10]);
+    end
+  end
+
+  assign r3_hit      = |r3_entry_hit;
+  assign r3_override = |(first & entry_override);
+
   // command read, absent entries and word 3 read as zero
-  integer i;
+  integer k;
 
   always @* begin
     read_data = 64'd0;
-    for (i = 0; i < MASKED_ENTRIES; i = i + 1) begin
-      if (read_index[3:0] == i[3:0]) begin
+    for (k = 0; k < MASKED_ENTRIES; k = k + 1) begin
+      if (read_index[3:0] == k[3:0]) begin
         case (read_index[5:4])
-          2'd0: read_data = {4'd0, entry_value[i*60 +: 60]};
-          2'd1: read_data = {4'd0, entry_mask[i*60 +: 60]};
-          2'd2: read_data = {52'd0, entry_valid[i], entry_override[i], entry_vrf[i*10 +: 10]};
+          2'd0: read_data = {4'd0, entry_value[k*60 +: 60]};
+          2'd1: read_data = {4'd0, entry_mask[k*60 +: 60]};
+          2'd2: read_data = {52'd0, entry_valid[k], entry_override[k], entry_vrf[k*10 +: 10]};
           default: read_data = 64'd0;
         endcase
       end

@@ -1,34 +1,33 @@
-module rmt_resolve #(
-  parameter MASKED_ENTRIES = 16
-) (
-  input  wire                         r4_clk,
-  input  wire [3:0]                   r3_subif_hit,
-  input  wire [47:0]                  r3_subif_interface,
-  input  wire [39:0]                  r3_subif_vrf,
-  input  wire [3:0]                   r3_subif_l3_enable,
-  input  wire                         r3_default_valid,
-  input  wire [11:0]                  r3_default_interface,
-  input  wire [9:0]                   r3_default_vrf,
-  input  wire                         r3_default_l3_enable,
-  input  wire [1:0]                   r3_mac_hit,
-  input  wire [19:0]                  r3_mac_vrf,
-  input  wire [MASKED_ENTRIES-1:0]    r3_masked_hit,
-  input  wire [MASKED_ENTRIES-1:0]    masked_override,
-  input  wire [MASKED_ENTRIES*10-1:0] masked_vrf,
-  output reg  [11:0]                  r4_interface,
-  output reg  [9:0]                   r4_vrf,
-  output reg                          r4_l3_enable,
-  output reg                          r4_interface_found,
-  output reg                          r4_subif_hit,
-  output reg  [1:0]                   r4_subif_way,
-  output reg                          r4_default_hit,
-  output reg                          r4_exact_hit,
-  output reg                          r4_exact_way,
-  output reg                          r4_masked_hit,
-  output reg  [3:0]                   r4_masked_index,
-  output reg                          r4_masked_override,
-  output reg                          r4_mac_from_masked,
-  output reg  [9:0]                   r4_mac_vrf
+module rmt_resolve (
+  input  wire        r4_clk,
+  input  wire [3:0]  r3_subif_hit,
+  input  wire [47:0] r3_subif_interface,
+  input  wire [39:0] r3_subif_vrf,
+  input  wire [3:0]  r3_subif_l3_enable,
+  input  wire        r3_default_valid,
+  input  wire [11:0] r3_default_interface,
+  input  wire [9:0]  r3_default_vrf,
+  input  wire        r3_default_l3_enable,
+  input  wire [1:0]  r3_mac_hit,
+  input  wire [19:0] r3_mac_vrf,
+  input  wire        r3_masked_hit,
+  input  wire [3:0]  r3_masked_index,
+  input  wire        r3_masked_override,
+  input  wire [9:0]  r3_masked_vrf,
+  output reg  [11:0] r4_interface,
+  output reg  [9:0]  r4_vrf,
+  output reg         r4_l3_enable,
+  output reg         r4_interface_found,
+  output reg         r4_subif_hit,
+  output reg  [1:0]  r4_subif_way,
+  output reg         r4_default_hit,
+  output reg         r4_exact_hit,
+  output reg         r4_exact_way,
+  output reg         r4_masked_hit,
+  output reg  [3:0]  r4_masked_index,
+  output reg         r4_masked_override,
+  output reg         r4_mac_from_masked,
+  output reg  [9:0]  r4_mac_vrf
 );
 
   // subinterface way select, lowest way first
@@ -76,41 +75,9 @@ module rmt_resolve #(
   wire       exact_way = ~r3_mac_hit[0] & r3_mac_hit[1];
   wire [9:0] exact_vrf = r3_mac_hit[0] ? r3_mac_vrf[9:0] : r3_mac_vrf[19:10];
 
-  // masked priority, lowest entry first
-  reg [MASKED_ENTRIES-1:0] masked_first;
-  reg                      masked_earlier;
-  integer                  i;
-
-  always @* begin
-    masked_earlier = 1'b0;
-    for (i = 0; i < MASKED_ENTRIES; i = i + 1) begin
-      masked_first[i] = r3_masked_hit[i] & ~masked_earlier;
-      masked_earlier = masked_earlier | r3_masked_hit[i];
-    end
-  end
-
-  // the vrf and override of the winner are read from the entry flops here, in s3.
-  // a control write lands one cycle after the s2 compare that saw it through the
-  // bypass, so the compare and these fields always agree
-  reg [3:0] masked_index;
-  reg [9:0] masked_selected_vrf;
-  integer   j;
-
-  always @* begin
-    masked_index = 4'd0;
-    masked_selected_vrf = 10'd0;
-    for (j = 0; j < MASKED_ENTRIES; j = j + 1) begin
-      masked_index = masked_index | ({4{masked_first[j]}} & j[3:0]);
-      masked_selected_vrf = masked_selected_vrf | ({10{masked_first[j]}} & masked_vrf[j*10 +: 10]);
-    end
-  end
-
-  wire masked_hit = |r3_masked_hit;
-  wire masked_selected_override = |(masked_first & masked_override);
-
   // an exact hit wins over a masked hit
-  wire       mac_from_masked = masked_hit & ~exact_hit;
-  wire [9:0] mac_vrf         = mac_from_masked ? masked_selected_vrf : exact_vrf;
+  wire       mac_from_masked = r3_masked_hit & ~exact_hit;
+  wire [9:0] mac_vrf         = mac_from_masked ? r3_masked_vrf : exact_vrf;
 
   always @(posedge r4_clk) begin
     r4_interface <= selected_interface;
@@ -122,9 +89,9 @@ module rmt_resolve #(
     r4_default_hit <= default_hit;
     r4_exact_hit <= exact_hit;
     r4_exact_way <= exact_way;
-    r4_masked_hit <= masked_hit;
-    r4_masked_index <= masked_index;
-    r4_masked_override <= masked_selected_override;
+    r4_masked_hit <= r3_masked_hit;
+    r4_masked_index <= r3_masked_index;
+    r4_masked_override <= r3_masked_override;
     r4_mac_from_masked <= mac_from_masked;
     r4_mac_vrf <= mac_vrf;
   end

@@ -411,10 +411,11 @@ module rmt_slice #(
     .r3_l3_enable   (r3_default_l3_enable)
   );
 
-  // masked my-mac entries
-  wire [MASKED_ENTRIES-1:0]    r3_masked_hit;
-  wire [MASKED_ENTRIES-1:0]    masked_override;
-  wire [MASKED_ENTRIES*10-1:0] masked_vrf;
+  // masked my-mac entries and their s3 priority
+  wire       r3_masked_hit;
+  wire [3:0] r3_masked_index;
+  wire       r3_masked_override;
+  wire [9:0] r3_masked_vrf;
 
   rmt_masked_table #(
     .MASKED_ENTRIES (MASKED_ENTRIES)
@@ -430,8 +431,9 @@ module rmt_slice #(
     .read_index     (read_index_q),
     .read_data      (masked_read_data),
     .r3_hit         (r3_masked_hit),
-    .entry_override (masked_override),
-    .entry_vrf      (masked_vrf)
+    .r3_index       (r3_masked_index),
+    .r3_override    (r3_masked_override),
+    .r3_vrf         (r3_masked_vrf)
   );
 
   // s3 selection
@@ -450,9 +452,7 @@ module rmt_slice #(
   wire        r4_mac_from_masked;
   wire [9:0]  r4_mac_vrf;
 
-  rmt_resolve #(
-    .MASKED_ENTRIES (MASKED_ENTRIES)
-  ) u_resolve (
+  rmt_resolve u_resolve (
     .r4_clk               (r4_clk),
     .r3_subif_hit         (r3_subif_hit),
     .r3_subif_interface   (r3_subif_interface),
@@ -465,8 +465,9 @@ module rmt_slice #(
     .r3_mac_hit           (r3_mac_hit),
     .r3_mac_vrf           (r3_mac_vrf),
     .r3_masked_hit        (r3_masked_hit),
-    .masked_override      (masked_override),
-    .masked_vrf           (masked_vrf),
+    .r3_masked_index      (r3_masked_index),
+    .r3_masked_override   (r3_masked_override),
+    .r3_masked_vrf        (r3_masked_vrf),
     .r4_interface         (r4_interface),
     .r4_vrf               (r4_vrf),
     .r4_l3_enable         (r4_l3_enable),

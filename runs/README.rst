@@ -56,3 +56,53 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Bench, coverage and mutants
+   * - slice route 1
+     - slice
+     - global route
+     - +152
+     - 0
+     - -
+     - 4,027
+     - -
+     - 2,782
+     - Slice global route 1
+   * - slice route 2
+     - slice
+     - global route
+     - +147
+     - 0
+     - -
+     - 650
+     - -
+     - 2,752
+     - Slice global route 2
+   * - slice route 3, run 5
+     - slice
+     - global route
+     - +64.8
+     - 0
+     - -7
+     - 0
+     - -
+     - 2,766
+     - Slice global route 3
+   * - top placement 1
+     - top
+     - global route
+     - -334.2
+     - -484.1
+     - -6.0
+     - 144,100
+     - -
+     - -
+     - Top placement with scan, and the M7 overflow
+   * - top placement 2
+     - top
+     - global route
+     - -34.5
+     - -50.8
+     - +7.5
+     - 0
+     - -
+     - 3,719
+     - Top placement with the chains turned south and M8 closed

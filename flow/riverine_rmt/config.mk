@@ -21,6 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rmt_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rmt_slice_fast.lib
 
 # synthesis
+# The top's counters, buffers and AHB logic have slack, so the script is chosen for the fewest
+# cells. Without -noabc the generic ABC pass adds cells here (20,106 against 19,775, 22,644 with
+# the area script), and the stock adder map brings in HAxp5, which the flow does not use.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -39,6 +42,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 
 # power
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -49,6 +53,6 @@ export M7_STRAP_PITCH = 10.8
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl

@@ -27,12 +27,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # floorplan
 export UTILIZATION = 0.54
+export CELL_GROWTH = 1.36
 export COMMAND_BAND = 7.41
 export DIE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PIN_CHANNEL = 14.04
+export EAST_ZONE = 24.0
+export BAND_DENSITY = 20
 export SUBINTERFACE_MACROS = *subif_way*
 export ROUTER_MAC_MACROS = *mac_way*
 export MACRO_PLACE_HALO = 2 2
@@ -49,6 +52,7 @@ export M6_STRAP_OFFSET = 0.513
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl

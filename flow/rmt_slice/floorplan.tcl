@@ -26,14 +26,15 @@ if {[llength $subinterface] != 4 || [llength $router_mac] != 2 || [llength $defa
 
 # Three facing pairs stand flush with the north edge, each pair sharing one pin channel. The left
 # macro of a pair is mirrored so that its pins face the channel. The 64x28 macro stands west of them,
-# pins to the west zone, and the rest of the width is split between the west and east zones.
+# pins to the west zone. The east zone holds only the merge and output stages, so the west zone,
+# with S1, the key builder and the masked entries, takes the rest of the width.
 set macro_width [expr {double([[[lindex $subinterface 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $subinterface 0] getMaster] getHeight]) / $dbu}]
 set default_width [expr {double([[[lindex $default_table 0] getMaster] getWidth]) / $dbu}]
 set default_height [expr {double([[[lindex $default_table 0] getMaster] getHeight]) / $dbu}]
 set channel $::env(PIN_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
-set west_zone [expr {($core_width - 3 * $pair_width - $default_width) / 2}]
+set west_zone [expr {$core_width - 3 * $pair_width - $default_width - $::env(EAST_ZONE)}]
 
 # Macro pins land on M4 tracks when the macro's lower edge is on the 48 nm grid.
 proc on_grid {value step} {
@@ -54,6 +55,17 @@ foreach {west east} [concat $subinterface $router_mac] {
 }
 foreach inst [concat $subinterface $router_mac $default_table] {
     $inst setPlacementStatus FIRM
+}
+
+# The 256x64 macros block M1 to M4, so across them only the band below and M6 above carry
+# horizontal wires. A partial blockage keeps most cells out of the band under each macro and
+# leaves its M2 and M4 tracks to the wires that cross the macro band. The channels stay open.
+set core_bottom [$core yMin]
+foreach inst [concat $subinterface $router_mac] {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] $core_bottom [$box xMax] [$box yMin]]
+    $blockage setMaxDensity $::env(BAND_DENSITY)
+    $blockage setSoft
 }
 
 swap_scan_flops scan_en

@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core is as high as the upright macros plus the command band below them,
-# and as wide as the utilization target needs.
+# The core is as high as the upright macros plus the command band below them, and as wide as
+# the utilization target needs once the cell area has grown from synthesis to routing by taps,
+# scan, buffering, the clock tree, hold repair and spares.
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
         set site [$lib findSite $::env(PLACE_SITE)]
@@ -26,7 +27,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_height [expr {ceil(($macro_height + $::env(COMMAND_BAND)) / $row_height) * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $::env(UTILIZATION) / $core_height}]
+set core_width [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / $::env(UTILIZATION) / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 set margin $::env(DIE_MARGIN)
@@ -35,5 +36,5 @@ set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-utl::report [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.0f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * $::env(UTILIZATION)}]]
+utl::report [format "outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.2f x %.2f um at %.0f%%" \
+    $cell_area $::env(CELL_GROWTH) $macro_area $core_width $core_height [expr {100 * $::env(UTILIZATION)}]]

@@ -38,8 +38,8 @@ south_pins [concat cmd_valid cmd_read [bus_bits cmd_target 3] [bus_bits cmd_inde
 # clock at the middle of the edge
 south_pins core_clk 0.495 0.505
 
-# read data, events and status over the eastern half
-south_pins [concat cmd_ack rsp_valid [bus_bits rsp_data 64] init_done evt_subif_hit evt_subif_miss evt_mac_hit evt_mac_miss] 0.52 0.78
+# read data, events and status below the router-MAC pair, where the read-data bus ends
+south_pins [concat cmd_ack rsp_valid [bus_bits rsp_data 64] init_done evt_subif_hit evt_subif_miss evt_mac_hit evt_mac_miss] 0.74 0.92
 
 # scan outputs at the east end, where the chains end
 south_pins [bus_bits scan_out 6] 0.94 0.98

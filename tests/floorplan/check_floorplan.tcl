@@ -54,7 +54,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * $used / $core_area}]
 puts [format "utilization %.1f%%, core %.2f x %.2f um" $utilization [um [$core dx]] [um [$core dy]]]
 check {[setting UTILIZATION] == 0.54} "the floorplan is sized for [setting UTILIZATION], not 0.54"
-check {$utilization >= 53.0 && $utilization <= 60.0} [format "utilization %.1f%% lies outside 53%% to 60%%" $utilization]
+# The core is sized for 54% once the clock tree, hold repair and spares have grown the cells by CELL_GROWTH over the
+# synthesized area, so a placed slice reads a few points less. Routed, it must read 54% within a point.
+if {[info exists ::env(CHECK_ROUTED)]} {
+    check {$utilization >= 53.0 && $utilization <= 55.0} [format "utilization %.1f%% lies outside 53%% to 55%%" $utilization]
+} else {
+    check {$utilization >= 48.0 && $utilization <= 56.0} [format "utilization %.1f%% lies outside 48%% to 56%% before the clock tree" $utilization]
+}
 
 # macros: three facing pairs flush with the north edge, pins toward their shared channel
 proc named {pattern} {
