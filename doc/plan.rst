@@ -34,7 +34,9 @@ Sizing
 ~~~~~~
 
 The number of masked entries per slice, ``MASKED_ENTRIES``, sets most of the slice's size. It may lie between 8 and 16.
-It is chosen as the value whose synthesized slice comes nearest 21,000 cells (see Status).
+It is chosen as the value whose synthesized slice comes nearest 21,000 cells. Every value gives fewer cells than that,
+so ``MASKED_ENTRIES`` is 16, and the slice synthesizes to about 15,300 cells. The planned size of the slice is corrected to that figure.
+The top, with the slices as black boxes, synthesizes to about 19,800 cells, of which 5,543 are flops, against its estimate of 13,000.
 
 Slice pipeline
 --------------
@@ -251,27 +253,43 @@ In its own frame (orientation R0) the top-facing edge is the south edge, where t
    * - macro area
      - 4,301 um2
      - six 16.72 x 42 um macros and one 14.63 x 6 um macro
-   * - standard-cell area
-     - about 3,000 um2
-     - first cut, 21,000 cells; replaced by the synthesized area
+   * - standard-cell area, synthesized
+     - 2,375 um2
+     - 16 masked entries (see Sizing)
+   * - standard-cell area, routed
+     - about 3,230 um2
+     - 1.36 times the synthesized area, for scan, buffering, the clock tree, hold repair and spares
    * - core area at 54%
-     - about 13,500 um2
-     - (4,301 + 3,000) / 0.54
+     - about 13,950 um2
+     - (4,301 + 3,230) / 0.54
    * - core height
      - 49.41 um
-     - 183 rows of 0.27 um, the 42 um macros plus a command band of 7.4 um
+     - 183 rows of 0.27 um, the 42 um macros plus a command band of 7.41 um
    * - core width
-     - about 274 um
+     - 282.26 um
      - core area over core height
    * - macro band
-     - 142.3 um
-     - three pairs of 2 x 16.72 um with a 14 um pin channel each
+     - 157.1 um
+     - the 64x28 macro and three pairs of 2 x 16.72 um with a 14.04 um pin channel each
+   * - east zone
+     - 24 um
+     - merge and output stages
+   * - west zone
+     - 101.2 um
+     - the rest of the width
 
 The six 256x64 macros stand upright in three facing pairs, flush with the north edge, with their pins facing into a shared channel of at least 14 um.
 A channel of that width gets tap cells in its rows, and it holds the bypass, compare and hold cells of both ways.
 The subinterface ways are the two western pairs and the router-MAC ways the eastern pair. The 64x28 macro sits beside the subinterface pairs.
 The west zone holds S1, the key builder and the masked entries. The band between the macros and the south edge carries the command path.
 The east zone holds the merge and output stages. The header bus crosses the macro band on M6 over the macros and in the band beside them.
+
+Horizontal wires can cross the macro band only in the command band and on M6, about 750 tracks after derating, so the logic is arranged to keep its buses short.
+The masked entries select their lowest hit within the west zone, so only its 16-bit result crosses the band.
+The write data leaves one command register as a single bus. The read data of the seven tables is collected as an OR chain in macro-pair order,
+ending at the response register below the router-MAC pair, where the response, event and status pins sit (0.74 to 0.92 of the south edge).
+The S3 registers of each way stand fixed in its own pin channel, beside the read-data pins.
+The band under each 256x64 macro carries a partial placement blockage of 20%, so that its tracks stay free for the wires that cross it.
 
 The slice routes on M1 to M6. Its grid has M1 and M2 rails, M5 straps that also cross each macro to reach its M4 supply pins,
 and M6 straps that are the slice's supply pins.
@@ -299,13 +317,13 @@ The top's signals reach slices 0 to 2 and 5 to 7 vertically on M7 over the slice
      - 16.2 um
      - 60 rows
    * - block width
-     - about 285 um
+     - 295.27 um
      - slice width plus two margins
    * - block height
-     - about 465 um
+     - 482.76 um
      - eight slices, the strip, eight channels and two margins
    * - aspect
-     - about 1.63
+     - 1.635
      - height over width, against about 1.6
 
 The top routes on M1 to M7. Its grid adds M7 straps over the whole block, joined to the slices' M6 pins, and the M7 straps are the block's supply pins.
@@ -316,7 +334,7 @@ Power and static drop
 
 The 3% static drop of the requirements is shared between the levels, because their drops add: 1.0% inside the slice and 2.0% at the top.
 Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The slice is fed over its M6 pins.
-The top is fed at points on its M7 straps at the pitch of the chip grid's M8 straps.
+The chip's M8 straps run east to west at a pitch of 40 um for each rail, so the top is fed at every point where one of its M7 straps crosses them, 40 um apart along each strap.
 
 Spare cells
 ~~~~~~~~~~~
