@@ -43,7 +43,8 @@ inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/
 inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/registers.tcl) \
 	$(wildcard flow/$(1)/scan.tcl) flow/common/supplies.tcl
 inputs_place = build/$(1)/globalplace.key
-inputs_views = $(if $(filter riverine_rmt,$(1)),$(wildcard build/rmt_slice/views/*))
+# The slice's views are written later in the same make, so the top keys on what they are made from.
+inputs_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/place.key scripts/flow/write_views.tcl)
 STAGES = netlist synth floorplan globalplace place
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(if $(shell $(stamp) build/$(level)/$(stage).key $(call inputs_$(stage),$(level)) || echo failed),\
@@ -78,7 +79,7 @@ build/%/place.odb: build/%/place.key build/%/globalplace.odb
 
 # The slice's abstract and timing views for the top, each corner in a session of its own.
 build/rmt_slice/views/rmt_slice.lef: build/rmt_slice/place.odb
-	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_ODB=$(CURDIR)/$< VIEW_SDC=constraints/rmt_slice_func.sdc \
+	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_ODB=$(CURDIR)/$< VIEW_SDC=constraints/rmt_slice_func.sdc \
 		VIEW_DIR=$(CURDIR)/build/rmt_slice/views $(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) &&) true
 build/riverine_rmt/netlist.v: | build/rmt_slice/views/rmt_slice.lef

@@ -65,7 +65,7 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 4,027
      - -
      - 2,782
-     - Slice global route 1
+     - Slice global route 1: masked priority and read data
    * - slice route 2
      - slice
      - global route
@@ -75,7 +75,7 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 650
      - -
      - 2,752
-     - Slice global route 2
+     - Slice global route 2: one write-data bus and a wire band
    * - slice route 3, run 5
      - slice
      - global route
@@ -85,7 +85,7 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0
      - -
      - 2,766
-     - Slice global route 3
+     - Slice global route 3: read data stays in its channel
    * - top placement 1
      - top
      - global route
@@ -106,3 +106,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - 3,719
      - Top placement with the chains turned south and M8 closed
+   * - top placement 3
+     - top
+     - detailed placement
+     - +46.4
+     - 0
+     - +9.9
+     - -
+     - -
+     - 3,717
+     - Top placement on the routable slice

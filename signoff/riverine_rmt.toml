@@ -11,7 +11,7 @@ gds = "build/riverine_rmt/final.gds"
 name = "rmt_slice"
 lef = "build/rmt_slice/views/rmt_slice.lef"
 gds = "build/rmt_slice/final.gds"
-lib = { slow = "build/rmt_slice/views/rmt_slice_slow.lib", fast = "build/rmt_slice/views/rmt_slice_fast.lib" }
+lib = { slow = "build/rmt_slice/views/rmt_slice_slow.lib", typical = "build/rmt_slice/views/rmt_slice_typical.lib", fast = "build/rmt_slice/views/rmt_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
