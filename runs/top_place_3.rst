@@ -1,7 +1,7 @@
 Top placement on the routable slice
 ===================================
 
-Run: ``make riverine_rmt-place report-rmt_slice check-outline`` after commit 850dc5e, 7 threads, with the slice views written from the slice that routes globally with no overflow (core 282.26 x 49.41 um).
+Run: ``make riverine_rmt-place report-riverine_rmt check-outline`` after commit 850dc5e, 7 threads, with the slice views written from the slice that routes globally with no overflow (core 282.26 x 49.41 um).
 
 The wider slice widens the block to 295.27 um, so the outline reads 1.635 high to 1 wide, against 1.838 with the earlier slice.
 Placement meets setup at SS with ideal clocks. The read-response multiplexer that missed by 34.5 ps in the previous run now has slack,
