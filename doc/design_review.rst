@@ -72,7 +72,7 @@ Plan review
      - The header bus could not cross the macros on M5, which runs vertically.
      - minor
      - The bus crosses on M6 over the macros and in the band beside them.
-     - slice global route with no overflow and its congestion map (not run yet)
+     - slice global route with no overflow and its congestion map (record Slice global route 3). Detailed routing is not run yet.
    * - R12
      - A throughput window from the first input to the last output reads 7.497 against a limit of 7.5.
      - minor
