@@ -116,3 +116,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - 3,717
      - Top placement on the routable slice
+   * - bench and mutants, fourth
+     - top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Bench, coverage and mutants

@@ -49,3 +49,15 @@ The interface specification now states that a core reset clears the whole contro
 
 The two uncovered lines set the discard flag of a table read that is already in a slice's command register when a fabric reset begins (case C3 of the design review).
 The run ``test=fabric_reset`` reset the fabric while its read was still in the buffer or after it had completed, so that case was not reached although the run passed.
+
+Third and fourth runs
+---------------------
+
+The CI run at commit 102868a, after the slice's routing changes, covered every line and branch and caught 28 of 30 mutants and 20 of 20 in control logic.
+Both survivors keep one masked entry's override flag out of the reset branch (``rst_q`` stuck at 1 in that branch only).
+The reset still opens the entry's clock gate, so the mutated flag loads the command data register instead, and that register holds zero in every cycle of a reset after the first.
+A core reset lasts at least three ``hclk`` cycles, so the flag is cleared all the same, and no test at the ports can tell the mutant from the design.
+This rests on reasoning over the RTL. The proof that ``signoff`` attempts did not decide it within its time, so the two mutants stay survivors.
+
+The run ``test=tables`` now writes every control word to all ones (valid, override and the ten VRF bits) and reads it back before its core reset,
+so that every bit must be seen to clear. A copy of the RTL in which the override flag of one entry keeps its value through the reset fails the run.

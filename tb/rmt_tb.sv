@@ -1255,6 +1255,18 @@ module rmt_tb;
       end
     end
     sweep(bench.probes[0].size());
+
+    // every control bit set before the reset and read back, so that each one must be seen to clear
+    for (int k = 0; k < SLICES; k++) begin
+      for (int e = 0; e < MASKED_ENTRIES; e++) begin
+        bench.masked_control_word[k][e] = 12'hFFF;
+      end
+    end
+    for (int e = 0; e < MASKED_ENTRIES; e++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        bench.write_masked_word(k, e, 2);
+      end
+    end
     read_quietly(0, 0, 3);
 
     // core reset alone: the SRAM entries miss and read as 0, and so does every masked control word
