@@ -75,6 +75,20 @@ build/%/place.odb: build/%/place.key build/%/globalplace.odb
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call results,$*)/3_place.odb $@
 
+# The slice's clock tree and its timing repair. The stage is keyed only when it is asked for, so
+# that the placement targets and CI read exactly the keys that they read before.
+.PHONY: rmt_slice-cts
+rmt_slice-cts: build/rmt_slice/cts.odb
+ifneq ($(filter rmt_slice-cts build/rmt_slice/cts.odb,$(MAKECMDGOALS)),)
+inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock flow/$(1)/cts.tcl flow/$(1)/clock.tcl
+$(if $(shell $(stamp) build/rmt_slice/cts.key $(call inputs_cts,rmt_slice) || echo failed),\
+	$(error cannot hash the inputs of rmt_slice cts))
+endif
+build/rmt_slice/cts.odb: build/rmt_slice/cts.key build/rmt_slice/place.odb
+	cp build/rmt_slice/place.odb $(call results,rmt_slice)/3_place.odb
+	$(call orfs,rmt_slice) do-4_1_cts do-4_cts
+	cp $(call results,rmt_slice)/4_cts.odb $@
+
 .SECONDARY:
 
 # The slice's abstract and timing views for the top, each corner in a session of its own.

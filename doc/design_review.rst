@@ -42,7 +42,7 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported in runs/ (not run yet)
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported (record Slice clock tree 1: every SRAM input meets hold at FF with no hold cell, but hold repair of the register tree stopped, so the run is not complete)
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious

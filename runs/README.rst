@@ -126,3 +126,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Bench, coverage and mutants
+   * - slice clock tree 1
+     - slice
+     - clock tree, hold repair stopped
+     - +4.4
+     - 0
+     - -121.0 (-66.5 after 3,906 buffers)
+     - -
+     - -
+     - 3,045
+     - Slice clock tree 1: the SRAM clocks lead, the register tree does not balance

@@ -60,6 +60,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
 # clock
+export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
