@@ -8,6 +8,7 @@ export TMPDIR = /tmp
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(if $(filter riverine_rmt,$(1)),SLICE_VIEWS=$(CURDIR)/build/rmt_slice/$(if $(2),views,views_place)) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	RTL_DIR=$(abspath $(RTL_DIR)) \
@@ -18,18 +19,23 @@ stamp = scripts/flow/stamp
 
 LEVELS = rmt_slice riverine_rmt
 
-.PHONY: all synth floorplan globalplace place ci-flow check-flow check-floorplan check-floorplan-fails clean
-all: place
+.PHONY: all synth floorplan globalplace place final ci-flow check-flow check-floorplan check-floorplan-fails clean
+all: final
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.odb)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 globalplace: $(foreach level,$(LEVELS),build/$(level)/globalplace.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
+final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-globalplace: build/$(level)/globalplace.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 
 # The inputs of each stage are hashed into its key when make starts. A key changes only with the
 # content of its inputs, which include the key of the stage before, so a stage runs again exactly
@@ -41,11 +47,18 @@ inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/
 	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/fastroute.tcl) flow/common/pins.tcl \
 	flow/common/scan.tcl
 inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/registers.tcl) \
-	$(wildcard flow/$(1)/scan.tcl) flow/common/supplies.tcl
+	$(wildcard flow/$(1)/scan.tcl) flow/common/supplies.tcl flow/common/spares.tcl
 inputs_place = build/$(1)/globalplace.key
-# The slice's views are written later in the same make, so the top keys on what they are made from.
+inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl) \
+	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
+inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
+inputs_route = build/$(1)/grt.key
+inputs_final = build/$(1)/route.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl)
+# The slice's views are written later in the same make, so the top keys on what they are made from: up to placement
+# the views of the placed slice, and from the clock tree on those of the routed one.
 inputs_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/place.key scripts/flow/write_views.tcl)
-STAGES = netlist synth floorplan globalplace place
+inputs_final_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/final.key scripts/flow/write_views.tcl)
+STAGES = netlist synth floorplan globalplace place cts grt route final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(if $(shell $(stamp) build/$(level)/$(stage).key $(call inputs_$(stage),$(level)) || echo failed),\
 		$(error cannot hash the inputs of $(level) $(stage)))))
@@ -74,29 +87,52 @@ build/%/globalplace.odb: build/%/globalplace.key build/%/floorplan.odb
 build/%/place.odb: build/%/place.key build/%/globalplace.odb
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call results,$*)/3_place.odb $@
+	cp $(call results,$*)/3_place.sdc build/$*/place.sdc
 
-# The slice's clock tree and its timing repair. The stage is keyed only when it is asked for, so
-# that the placement targets and CI read exactly the keys that they read before.
-.PHONY: rmt_slice-cts
-rmt_slice-cts: build/rmt_slice/cts.odb
-ifneq ($(filter rmt_slice-cts build/rmt_slice/cts.odb,$(MAKECMDGOALS)),)
-inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock flow/$(1)/cts.tcl flow/$(1)/clock.tcl
-$(if $(shell $(stamp) build/rmt_slice/cts.key $(call inputs_cts,rmt_slice) || echo failed),\
-	$(error cannot hash the inputs of rmt_slice cts))
-endif
-build/rmt_slice/cts.odb: build/rmt_slice/cts.key build/rmt_slice/place.odb
-	cp build/rmt_slice/place.odb $(call results,rmt_slice)/3_place.odb
-	$(call orfs,rmt_slice) do-4_1_cts do-4_cts
-	cp $(call results,rmt_slice)/4_cts.odb $@
+# Each later stage starts from the database and constraints that the stage before saved, so that
+# it can run again alone in a checkout whose build folder holds only those.
+stage_in = cp build/$(1)/$(2).odb $(call results,$(1))/$(3).odb && cp build/$(1)/$(2).sdc $(call results,$(1))/$(3).sdc
+stage_out = cp $(call results,$(1))/$(2).odb build/$(1)/$(3).odb && cp $(call results,$(1))/$(2).sdc build/$(1)/$(3).sdc
+
+# clock tree, and timing repair against it
+build/%/cts.odb: build/%/cts.key build/%/place.odb
+	$(call stage_in,$*,place,3_place)
+	$(call orfs,$*,final) do-4_1_cts do-4_cts
+	$(call stage_out,$*,4_cts,cts)
+
+# global route, with its repairs
+build/%/grt.odb: build/%/grt.key build/%/cts.odb
+	$(call stage_in,$*,cts,4_cts)
+	$(call orfs,$*,final) do-5_1_grt
+	$(call stage_out,$*,5_1_grt,grt)
+
+# detailed route and filler cells
+build/%/route.odb: build/%/route.key build/%/grt.odb
+	$(call stage_in,$*,grt,5_1_grt)
+	$(call orfs,$*,final) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_out,$*,5_route,route)
+
+# metal fill, extraction, final reports and GDS
+build/%/final.odb: build/%/final.key build/%/route.odb
+	$(call stage_in,$*,route,5_route)
+	$(call orfs,$*,final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for file in gds v spef; do cp $(call results,$*)/6_final.$$file build/$*/final.$$file || exit 1; done
+	$(call stage_out,$*,6_final,final)
 
 .SECONDARY:
 
-# The slice's abstract and timing views for the top, each corner in a session of its own.
-build/rmt_slice/views/rmt_slice.lef: build/rmt_slice/place.odb
+# The slice's abstract and timing views for the top, each corner in a session of its own: those of the
+# placed slice for the top's synthesis and placement, and those of the routed slice from its clock tree on.
+build/rmt_slice/views_place/rmt_slice.lef: build/rmt_slice/place.odb
 	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_ODB=$(CURDIR)/$< VIEW_SDC=constraints/rmt_slice_func.sdc \
-		VIEW_DIR=$(CURDIR)/build/rmt_slice/views $(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl \
-		RUN_LOG_NAME_STEM=views_$(corner) &&) true
-build/riverine_rmt/netlist.v: | build/rmt_slice/views/rmt_slice.lef
+		VIEW_DIR=$(CURDIR)/build/rmt_slice/views_place $(call orfs,rmt_slice) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl RUN_LOG_NAME_STEM=views_place_$(corner) &&) true
+build/rmt_slice/views/rmt_slice.lef: build/rmt_slice/final.odb
+	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_ODB=$(CURDIR)/$< VIEW_SPEF=$(CURDIR)/build/rmt_slice/final.spef \
+		VIEW_SDC=constraints/rmt_slice_func.sdc VIEW_DIR=$(CURDIR)/build/rmt_slice/views $(call orfs,rmt_slice) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
+build/riverine_rmt/netlist.v: | build/rmt_slice/views_place/rmt_slice.lef
+build/riverine_rmt/cts.odb: build/rmt_slice/views/rmt_slice.lef
 
 # CI: the slice through global placement, held to its constraints, macros and supplies
 ci-flow: check-flow
@@ -112,8 +148,9 @@ report-%: build/%/place.odb
 		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # the placed slice held to its floorplan and scan targets
-check-floorplan: build/rmt_slice/place.odb
-	CHECK_ODB=$(CURDIR)/$< CHECK_CONFIG=flow/rmt_slice/config.mk \
+FLOORPLAN_STAGE ?= place
+check-floorplan: build/rmt_slice/$(FLOORPLAN_STAGE).odb
+	CHECK_ODB=$(CURDIR)/$< CHECK_CONFIG=flow/rmt_slice/config.mk $(if $(CHECK_ROUTED),CHECK_ROUTED=1) \
 		openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
 
 # The same check must fail on a layout with a macro turned away from its channel.
@@ -123,6 +160,11 @@ check-floorplan-fails: build/rmt_slice/place.odb
 		status=$$?; cat build/rmt_slice/check_floorplan_fails.log; \
 		test $$status -ne 0 && grep -q "is R0, not MY" build/rmt_slice/check_floorplan_fails.log
 
+# every level from its RTL to GDS, the sign-off command on each and the project's own scripts
+.PHONY: signoff
+signoff: build/rmt_slice/final.odb build/riverine_rmt/final.odb
+	NUM_CORES=$(NUM_CORES) scripts/flow/signoff.sh
+
 # continuous integration, the README's test command
 .PHONY: ci
 ci:
@@ -130,6 +172,7 @@ ci:
 
 include tests/tests.mk
 -include tests/checks/checks.mk
+-include tests/checks/flat.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -13,6 +13,7 @@ export SYNTH_BLACKBOXES = rmt_slice
 export SDC_FILE = $(PROJECT_DIR)/constraints/riverine_rmt_flow.sdc
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rmt_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rmt_slice_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rmt_slice/final.gds
 
 # corners
 export CORNER = WC

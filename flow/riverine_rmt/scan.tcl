@@ -115,4 +115,7 @@ foreach {clock first chains} {core_clk 48 4 hclk 52 5} {
     }
 }
 
+source $::env(COMMON_DIR)/spares.tcl
+::spares::insert
+
 global_connect

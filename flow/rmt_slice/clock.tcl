@@ -69,9 +69,7 @@ foreach inst $macros {
     dict set wanted $name [expr {$target - $buffer_delay}]
 }
 
-# A 256x64 clock pin loads 25 fF, so each macro gets its own buffer beside the pin. Its input is
-# moved between taps in a few rounds, each aimed at the tap arrival that the last round called for,
-# because the wire to the buffer adds a delay that the tap's own arrival does not show.
+# A 256x64 clock pin loads 25 fF, so each macro gets its own buffer beside the pin.
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set buffers {}
 foreach inst $macros {
@@ -94,16 +92,36 @@ foreach inst $macros {
     dict set buffers $name $buffer
 }
 
+# Each macro has its eight taps of nearest arrival and four buffer sizes to choose from. The wire
+# to the buffer adds a delay that the tap's own arrival does not show, so every pair is timed:
+# round k gives every macro its k-th pair at once, and each macro keeps the pair nearest its target.
+set sizes [lmap size {BUFx2 BUFx4 BUFx8 BUFx16f} {[ord::get_db] findMaster ${size}_ASAP7_75t_L}]
+set choices {}
+foreach inst $macros {
+    set name [$inst getName]
+    set aim [dict get $wanted $name]
+    set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $aim)}]}]]
+    set pairs {}
+    foreach tap [lrange $ranked 0 7] {
+        foreach size $sizes {
+            lappend pairs [list [lindex $tap 0] $size]
+        }
+    }
+    dict set choices $name $pairs
+}
+
 set best {}
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 32} {incr round} {
     foreach inst $macros {
-        set input [[dict get $buffers [$inst getName]] findITerm A]
+        set name [$inst getName]
+        set buffer [dict get $buffers $name]
+        lassign [lindex [dict get $choices $name] $round] net size
+        set input [$buffer findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
-        set aim [dict get $wanted [$inst getName]]
-        set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $aim)}]}]]
-        $input connect [lindex $ranked 0 0]
+        $input connect $net
+        $buffer swapMaster $size
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -111,19 +129,22 @@ for {set round 0} {$round < 6} {incr round} {
         set name [$inst getName]
         set arrival [fast_arrival [get_pins $name/clk]]
         set error [expr {abs($arrival - [dict get $targets $name])}]
-        dict set wanted $name [expr {[dict get $wanted $name] - ($arrival - [dict get $targets $name])}]
         if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
-            dict set best $name [list [[[dict get $buffers $name] findITerm A] getNet] $error $arrival]
+            dict set best $name [list [lindex [dict get $choices $name] $round] $error $arrival]
         }
     }
 }
 foreach inst $macros {
     set name [$inst getName]
-    lassign [dict get $best $name] net error arrival
-    set input [[dict get $buffers $name] findITerm A]
+    lassign [dict get $best $name] pair error arrival
+    lassign $pair net size
+    set buffer [dict get $buffers $name]
+    set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
-    puts [format "%s clock on %s at %.1f ps, target %.1f ps (fast)" $name [$net getName] $arrival [dict get $targets $name]]
+    $buffer swapMaster $size
+    puts [format "%s clock on %s by %s at %.1f ps, target %.1f ps (fast)" $name [$net getName] [$size getName] \
+        $arrival [dict get $targets $name]]
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again

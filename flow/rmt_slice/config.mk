@@ -56,14 +56,20 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
 
 # clock
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export GATE_GROUP = 20
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# routing
+# layers M2 to M6 (floorplan), the platform's adjustment of 0.25; the kit has no antenna rules
+
+# final
+export SKIP_REPORT_METRICS = 0

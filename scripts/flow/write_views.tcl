@@ -5,11 +5,20 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
+# A routed slice is timed with its built tree and its extracted parasitics.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+}
+
 # The views are written without the clock's driving cell, which the timing model would count into every arc.
 set ::env(RMT_TIMING_VIEW) 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name rmt_slice_$corner $::env(VIEW_DIR)/rmt_slice_$corner.lib

@@ -23,6 +23,7 @@ set removed 0
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     if {[string match spare_* [$inst getName]] && hypot($x - $centre_x, $y - $centre_y) <= 8 * $dbu} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }

@@ -237,7 +237,7 @@ proc successor {net chain {depth 0}} {
 }
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set flops [$inst getName] 0
     }
 }

@@ -1,0 +1,18 @@
+# flat timing across both levels, eight slices by their own netlist and parasitics
+FLAT_SLICE_NETLIST ?= build/rmt_slice/final.v
+FLAT_SLICE_SPEF ?= build/rmt_slice/final.spef
+FLAT_TOP_NETLIST ?= build/riverine_rmt/final.v
+FLAT_TOP_SPEF ?= build/riverine_rmt/final.spef
+FLAT_TOP_REPORT ?= build/signoff/riverine_rmt/report.json
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_DIR ?= build/checks/flat
+
+.PHONY: flat-timing
+flat-timing:
+	$(call checks_run,FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+		$(if $(FLAT_SLICE_SPEF),FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF))) \
+		FLAT_TOP_REPORT=$(abspath $(FLAT_TOP_REPORT)) FLAT_MODES='$(FLAT_MODES)' FLAT_CORNERS='$(FLAT_CORNERS)' \
+		FLAT_DIR=$(abspath $(FLAT_DIR)) $(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl \
+		RUN_LOG_NAME_STEM=flat_timing NUM_CORES=4,$(FLAT_DIR)/flat_timing.log)
+	grep -q '^FLAT PASS' $(FLAT_DIR)/flat_timing.log
