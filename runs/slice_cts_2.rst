@@ -107,4 +107,60 @@ path from the neighbour's QN is a bare wire. Each SRAM clock came within 4 ps of
 launching registers, except ``u_subif_way2`` (11.4 ps after its target) and ``u_mac_way1`` (12.7 ps before).
 Register latencies after repair: 179.9 / 237.3 / 273.0 / 293.6 ps (SS) and 110.2 / 145.9 / 177.3 / 186.2 ps (FF).
 
-Not yet run: the stage on a slice with spare cells, global and detailed routing, extracted timing.
+SRAM clocks
+-----------
+
+The taps of the kept tree lie 15 to 20 ps apart, and in the stage on the slice with spare cells three macros missed
+their target by 13 to 19 ps with one buffer size. A first joint search over eight taps of nearest arrival and four
+sizes (trial t_full3) missed every target by 18 to 31 ps late, because taps that are near in arrival can be far away
+and the wire to them is not in their arrival. The kept search (trial t_full4) moves every buffer to the tap that the
+last round called for, as before, and times four sizes (BUFx2, BUFx4, BUFx6f, BUFx16f) on it in each of six rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Tap and buffer
+     - Clock at FF (ps)
+     - Target (ps)
+     - Lead over its launching registers (ps)
+   * - ``u_default_table``
+     - ``clknet_2_1__leaf_core_clk``, BUFx6f
+     - 114.2
+     - 114.7
+     - 25.5
+   * - ``u_mac_way0``
+     - ``clknet_1_1_0_core_clk``, BUFx2
+     - 109.3
+     - 117.5
+     - 33.2
+   * - ``u_mac_way1``
+     - ``clknet_1_1_0_core_clk``, BUFx2
+     - 109.7
+     - 117.5
+     - 32.8
+   * - ``u_subif_way0``
+     - ``core_clk_regs``, BUFx2
+     - 115.8
+     - 116.1
+     - 25.3
+   * - ``u_subif_way1``
+     - ``core_clk_regs``, BUFx2
+     - 107.8
+     - 116.1
+     - 33.3
+   * - ``u_subif_way2``
+     - ``clknet_1_0_0_core_clk``, BUFx2
+     - 119.3
+     - 116.1
+     - 21.8
+   * - ``u_subif_way3``
+     - ``clknet_1_1_0_core_clk``, BUFx2
+     - 112.2
+     - 116.1
+     - 28.9
+
+Three macros lead by 33 ps, 3 ps over the 30 ps of the plan; the figures on the routed layout decide.
+The stage then inserted 2,290 hold buffers and met hold at its 10 ps margin.
+
+Not yet run: global and detailed routing, extracted timing.

@@ -92,45 +92,39 @@ foreach inst $macros {
     dict set buffers $name $buffer
 }
 
-# Each macro has its eight taps of nearest arrival and four buffer sizes to choose from. The wire
-# to the buffer adds a delay that the tap's own arrival does not show, so every pair is timed:
-# round k gives every macro its k-th pair at once, and each macro keeps the pair nearest its target.
-set sizes [lmap size {BUFx2 BUFx4 BUFx8 BUFx16f} {[ord::get_db] findMaster ${size}_ASAP7_75t_L}]
-set choices {}
-foreach inst $macros {
-    set name [$inst getName]
-    set aim [dict get $wanted $name]
-    set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $aim)}]}]]
-    set pairs {}
-    foreach tap [lrange $ranked 0 7] {
-        foreach size $sizes {
-            lappend pairs [list [lindex $tap 0] $size]
-        }
-    }
-    dict set choices $name $pairs
-}
-
+# The taps lie 15 to 20 ps apart, and the wire to the buffer adds a delay that the tap's own
+# arrival does not show. Each round therefore moves every buffer to the tap that the last round
+# called for and times four buffer sizes on it, and each macro keeps the pair nearest its target.
+set sizes [lmap size {BUFx2 BUFx4 BUFx6f BUFx16f} {[ord::get_db] findMaster ${size}_ASAP7_75t_L}]
 set best {}
-for {set round 0} {$round < 32} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     foreach inst $macros {
         set name [$inst getName]
-        set buffer [dict get $buffers $name]
-        lassign [lindex [dict get $choices $name] $round] net size
-        set input [$buffer findITerm A]
+        set input [[dict get $buffers $name] findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
-        $input connect $net
-        $buffer swapMaster $size
+        set aim [dict get $wanted $name]
+        set ranked [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] - $aim)}]}]]
+        $input connect [lindex $ranked 0 0]
     }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    foreach inst $macros {
-        set name [$inst getName]
-        set arrival [fast_arrival [get_pins $name/clk]]
-        set error [expr {abs($arrival - [dict get $targets $name])}]
-        if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
-            dict set best $name [list [lindex [dict get $choices $name] $round] $error $arrival]
+    foreach size $sizes {
+        foreach inst $macros {
+            [dict get $buffers [$inst getName]] swapMaster $size
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        foreach inst $macros {
+            set name [$inst getName]
+            set arrival [fast_arrival [get_pins $name/clk]]
+            set error [expr {$arrival - [dict get $targets $name]}]
+            set net [[[dict get $buffers $name] findITerm A] getNet]
+            if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 1]} {
+                dict set best $name [list [list $net $size] [expr {abs($error)}] $arrival]
+            }
+            if {[$size getName] eq "BUFx6f_ASAP7_75t_L"} {
+                dict set wanted $name [expr {[dict get $wanted $name] - $error}]
+            }
         }
     }
 }
