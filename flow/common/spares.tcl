@@ -197,8 +197,11 @@ proc ::spares::insert {{share 0.035} {growth 1.17}} {
         }
         lappend clusters [list spare_default [expr {([lindex $default_table 1] + $band_left) / 2}] \
             [expr {($core_bottom + [lindex $default_table 2]) / 2}] $core_clock 0]
+        # The band under the macros carries the command and read buses and is held to its low density,
+        # so its clusters hold one unit each, for coverage only. Six units at the joint of ways 1 and 2
+        # overflowed the global route there.
         foreach point [grid spare_band $band_left $core_bottom $band_right $band_top] {
-            lappend clusters [concat $point [list $core_clock] 0]
+            lappend clusters [concat $point [list $core_clock] 1]
         }
         foreach point [grid spare_east $band_right $core_bottom $core_right $core_top] {
             lappend clusters [concat $point [list $core_clock] 0]

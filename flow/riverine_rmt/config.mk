@@ -57,3 +57,24 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+
+# clock
+export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export GATE_GROUP = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0
+# Hold is repaired without margin. With 15 ps the repair after the tree stopped at its buffer limit
+# (RSZ-0060, 6,611 buffers), most of them on scan hops between registers of different leaves.
+export HOLD_SLACK_MARGIN = 0
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export DETAILED_ROUTE_SLACK_LIMIT = 20
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final
+export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -69,7 +69,8 @@ export FLOW_SDC = $(SDC_FILE)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # routing
-# layers M2 to M6 (floorplan), the platform's adjustment of 0.25; the kit has no antenna rules
+# layers M2 to M6 (floorplan); the kit has no antenna rules
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # final
 export SKIP_REPORT_METRICS = 0

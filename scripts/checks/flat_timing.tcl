@@ -129,6 +129,9 @@ if {$annotated} {
 # The mean arrival here includes the slices' registers, which the top's own run leaves out with its
 # Liberty view of the slice, so the port budgets of the two runs start from different references.
 read_sdc constraints/riverine_rmt_$mode.sdc
+if {[info exists ::env(FLAT_CASE)]} {
+    source $::env(FLAT_CASE)
+}
 
 # The SDC's port loads are timed only after the top's parasitics are read again.
 if {$annotated} {

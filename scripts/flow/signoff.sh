@@ -40,6 +40,7 @@ step checks-fails make checks-fails CHECKS_STAGE=final NUM_CORES="$cores"
 step floorplan make check-floorplan FLOORPLAN_STAGE=final CHECK_ROUTED=1
 step xprop make xprop
 step flat-timing make flat-timing
+step flat-timing-fails make flat-timing-fails
 
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]

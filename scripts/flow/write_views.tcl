@@ -14,6 +14,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
 set ::env(RMT_TIMING_VIEW) 1
 read_sdc $::env(VIEW_SDC)
 if {[info exists ::env(VIEW_SPEF)]} {
+    set_propagated_clock [all_clocks]
     read_spef $::env(VIEW_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl

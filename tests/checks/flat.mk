@@ -16,3 +16,14 @@ flat-timing:
 		FLAT_DIR=$(abspath $(FLAT_DIR)) $(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl \
 		RUN_LOG_NAME_STEM=flat_timing NUM_CORES=4,$(FLAT_DIR)/flat_timing.log)
 	grep -q '^FLAT PASS' $(FLAT_DIR)/flat_timing.log
+
+# The same check must fail when one slice is clocked 300 ps late against the top.
+.PHONY: flat-timing-fails
+flat-timing-fails:
+	$(call checks_fail,FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+		$(if $(FLAT_SLICE_SPEF),FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF))) \
+		FLAT_TOP_REPORT=$(abspath $(FLAT_TOP_REPORT)) FLAT_MODES=func FLAT_CORNERS='$(FLAT_CORNERS)' \
+		FLAT_CASE=$(CURDIR)/tests/cases/checks_flat_slice_clock_late.tcl FLAT_DIR=$(abspath build/checks/cases/flat) \
+		$(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing_case \
+		NUM_CORES=4,build/checks/cases/flat/flat_timing.log)
+	grep -q '^FLAT FAIL: .*func' build/checks/cases/flat/flat_timing.log

@@ -1,0 +1,379 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set root [[$block findBTerm core_clk] getNet]
+
+set names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rmt_slice"} {
+        lappend names [$inst getName]
+    }
+}
+set slices [lmap name [lsort -dictionary $names] {$block findInst $name}]
+
+# latencies of the bare tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# core_clk arrival at a pin, {corner ps}, midway between early and late
+proc core_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [dict map {corner seconds} [dict get $arrivals core_clk] {expr {$seconds * 1e12}}]
+}
+
+# {register {corner ps}} for every core_clk register of the top
+proc register_latencies {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
+    }
+    return $found
+}
+
+# mean latency of the named registers, {corner ps}
+proc mean_latency {latencies names} {
+    set sums {}
+    set count 0
+    foreach name $names {
+        if {![dict exists $latencies $name]} {
+            continue
+        }
+        dict for {corner ps} [dict get $latencies $name] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $ps}]
+        }
+        incr count
+    }
+    return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
+# The slice's own insertion delay, read from its timing views, is taken midway between the
+# earliest and the latest clock tree path of its registers.
+set insertion {}
+foreach corner {slow fast} {
+    set file [open $::env(SLICE_VIEWS)/rmt_slice_$corner.lib]
+    set text [read $file]
+    close $file
+    regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text clock_pin
+    set paths {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set start [string first $type $text [lindex $clock_pin 0]]
+        regexp -start $start {values\s*\(\s*"([-0-9.eE]+)"} $text -> value
+        lappend paths $value
+    }
+    dict set insertion $corner [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# registers reached from a net through combinational cells, towards the drivers or the loads
+proc reach {net towards} {
+    set registers {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {($towards eq "drivers" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]) || [$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                lappend registers [$inst getName]
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {($towards eq "drivers" ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# top registers that exchange data with each slice
+set latencies [register_latencies]
+set partners {}
+foreach slice $slices {
+    set name [$slice getName]
+    set registers {}
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "core_clk"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend registers {*}[reach $net drivers]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend registers {*}[reach $net loads]
+        }
+    }
+    set clocked {}
+    foreach register [lsort -unique $registers] {
+        if {[dict exists $latencies $register]} {
+            lappend clocked $register
+        }
+    }
+    if {![llength $clocked]} {
+        utl::error FLW 931 "clock: no core_clk register of the top exchanges data with $name"
+    }
+    dict set partners $name $clocked
+}
+
+# a clock buffer at x y (um), its input on net and its output on a new net
+proc clock_buffer {master name net x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+# The slice clock pins are fed from the port by a trunk of their own: a buffer beside the port,
+# one in the strip below the pins, and from there a chain through the channels to the north and
+# to the south with a node beside each pin. Each pin has its own driver in the channel beside it,
+# with any padding buffers ahead of it.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+set channel_middle [expr {$::env(SLICE_CHANNEL) / 2.0}]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr {[$port_box xMax] / double($dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set sides {north {} south {}}
+foreach slice $slices {
+    set pin [[$slice findITerm core_clk] getBBox]
+    set box [$slice getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])} {
+        set channel [expr {[$box yMin] / double($dbu) - $channel_middle}]
+    } else {
+        set channel [expr {[$box yMax] / double($dbu) + $channel_middle}]
+    }
+    dict set places [$slice getName] [list $x $channel]
+    dict lappend sides [expr {$y > $port_y ? "north" : "south"}] [list [expr {abs($y - $port_y)}] $slice]
+}
+set trunk_x [expr {[lindex [dict get $places [[lindex $slices 0] getName]] 0] + 2.0}]
+
+set head [clock_buffer $trunk_master slice_clock_head $root [expr {$port_x + 1.0}] $port_y]
+set centre [clock_buffer $trunk_master slice_clock_centre [output_net $head] $trunk_x $port_y]
+set nodes {}
+dict for {side members} $sides {
+    set previous $centre
+    foreach member [lsort -real -index 0 $members] {
+        set name [[lindex $member 1] getName]
+        set previous [clock_buffer $trunk_master ${name}_clock_node [output_net $previous] $trunk_x [lindex [dict get $places $name] 1]]
+        dict set nodes $name $previous
+    }
+}
+
+set drivers {}
+foreach slice $slices {
+    set name [$slice getName]
+    lassign [dict get $places $name] x y
+    set driver [clock_buffer $pad_master ${name}_clock_driver [output_net [dict get $nodes $name]] [expr {$x - 1.0}] $y]
+    set output [output_net $driver]
+    [$slice findITerm core_clk] connect $output
+    dict set drivers $name $driver
+}
+
+# padding buffers between the node of a slice and its driver, count of them
+proc set_padding {name count} {
+    upvar 1 nodes nodes drivers drivers places places pad_master pad_master
+    set block [ord::get_db_block]
+    set input [[dict get $drivers $name] findITerm A]
+    $input disconnect
+    set index 1
+    while {[set pad [$block findInst ${name}_clock_pad$index]] ne "NULL"} {
+        set net [output_net $pad]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        incr index
+    }
+    set net [output_net [dict get $nodes $name]]
+    lassign [dict get $places $name] x y
+    for {set index 1} {$index <= $count} {incr index} {
+        set net [output_net [clock_buffer $pad_master ${name}_clock_pad$index $net [expr {$x - 1.0 - $index}] $y]]
+    }
+    $input connect $net
+}
+
+# arrival at every slice pin, {slice {corner ps}}
+proc slice_arrivals {slices} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set found {}
+    foreach slice $slices {
+        set name [$slice getName]
+        dict set found $name [core_arrival [get_pins $name/core_clk]]
+    }
+    return $found
+}
+
+# the arrival that each slice pin needs: its partners' mean, less the slice's insertion
+proc slice_targets {partners insertion} {
+    set latencies [register_latencies]
+    set found {}
+    dict for {name registers} $partners {
+        set mean [mean_latency $latencies $registers]
+        dict set found $name [dict map {corner ps} $mean {expr {$ps - [dict get $insertion $corner]}}]
+    }
+    return $found
+}
+
+# largest amount by which a pin is later than its target, {corner ps}
+proc lateness {arrivals targets} {
+    set worst {}
+    dict for {name corners} $arrivals {
+        dict for {corner ps} $corners {
+            set late [expr {$ps - [dict get $targets $name $corner]}]
+            if {![dict exists $worst $corner] || $late > [dict get $worst $corner]} {
+                dict set worst $corner $late
+            }
+        }
+    }
+    return $worst
+}
+
+set arrivals [slice_arrivals $slices]
+set targets [slice_targets $partners $insertion]
+set late [lateness $arrivals $targets]
+utl::report "clock: slice insertion [dict map {corner ps} $insertion {format %.1f $ps}] ps, pins later than their targets by [dict map {corner ps} $late {format %.1f $ps}] ps"
+
+# Where the trunk cannot reach a slice pin early enough, the top's own tree is delayed at its root
+# by a chain of buffers until every pin can be reached at both corners. Padding then brings each
+# pin to its target. The chain's length is taken from the delay of its first buffer.
+set margin 5.0
+set loads {}
+foreach iterm [$root getITerms] {
+    if {[$iterm getInst] ne $head && [$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+lassign [[[lindex $loads 0] getInst] getLocation] anchor_x anchor_y
+proc delay_root {count} {
+    upvar 1 root root loads loads anchor_x anchor_x anchor_y anchor_y trunk_master trunk_master dbu dbu
+    set block [ord::get_db_block]
+    set net $root
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set delay [$block findInst core_clk_delay$stage]
+        if {$delay eq "NULL"} {
+            set delay [clock_buffer $trunk_master core_clk_delay$stage $net \
+                [expr {double($anchor_x) / $dbu - 2.0 * $stage}] [expr {double($anchor_y) / $dbu}]]
+        }
+        set net [output_net $delay]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+set stages 0
+if {[tcl::mathfunc::max {*}[dict values $late]] > -$margin} {
+    delay_root 1
+    set arrivals [slice_arrivals $slices]
+    set targets [slice_targets $partners $insertion]
+    set first [lateness $arrivals $targets]
+    set stages 1
+    dict for {corner ps} $first {
+        set step [expr {[dict get $late $corner] - $ps}]
+        set stages [expr {max($stages, int(ceil(([dict get $late $corner] + $margin) / $step)))}]
+    }
+    delay_root $stages
+    set arrivals [slice_arrivals $slices]
+    set targets [slice_targets $partners $insertion]
+    set late [lateness $arrivals $targets]
+}
+utl::report "clock: root delay of $stages buffers, pins later than their targets by [dict map {corner ps} $late {format %.1f $ps}] ps"
+
+# padding, first from the delay of two buffers and then corrected twice by the residual error
+proc worst_error {arrival target} {
+    set worst 0.0
+    dict for {corner ps} $arrival {
+        set worst [expr {max($worst, abs($ps - [dict get $target $corner]))}]
+    }
+    return $worst
+}
+set bare $arrivals
+foreach slice $slices {
+    set_padding [$slice getName] 2
+}
+set padded [slice_arrivals $slices]
+set counts {}
+foreach slice $slices {
+    set name [$slice getName]
+    set best 0
+    set best_error 1e9
+    for {set count 0} {$count <= 12} {incr count} {
+        set estimate [dict map {corner ps} [dict get $bare $name] {
+            expr {$ps + $count * ([dict get $padded $name $corner] - $ps) / 2.0}
+        }]
+        set error [worst_error $estimate [dict get $targets $name]]
+        if {$error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    dict set counts $name $best
+    set_padding $name $best
+}
+set results {}
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [slice_arrivals $slices]
+    foreach slice $slices {
+        set name [$slice getName]
+        set count [dict get $counts $name]
+        set error [worst_error [dict get $arrivals $name] [dict get $targets $name]]
+        if {![dict exists $results $name] || $error < [lindex [dict get $results $name] 1]} {
+            dict set results $name [list $count $error [dict get $arrivals $name]]
+        }
+        set signed [expr {[dict get $arrivals $name fast] - [dict get $targets $name fast]}]
+        set step [expr {([dict get $padded $name fast] - [dict get $bare $name fast]) / 2.0}]
+        if {$round < 2 && abs($signed) > $step / 2.0} {
+            set count [expr {max(0, $count + ($signed > 0 ? -1 : 1))}]
+            dict set counts $name $count
+            set_padding $name $count
+        }
+    }
+}
+foreach slice $slices {
+    set name [$slice getName]
+    lassign [dict get $results $name] count error arrival
+    if {$count != [dict get $counts $name]} {
+        set_padding $name $count
+    }
+    set target [dict get $targets $name]
+    utl::report [format "clock: %s pin at %.1f ps (slow) and %.1f ps (fast), target %.1f and %.1f, %d padding buffers, %d partner registers" \
+        $name [dict get $arrival slow] [dict get $arrival fast] [dict get $target slow] [dict get $target fast] $count \
+        [llength [dict get $partners $name]]]
+}
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again
+# before the repair that the flow would otherwise run on the ideal clock.
+read_sdc $::env(FLOW_SDC)
+
+# scan_en is constant in both sign-off modes, so its own transitions are timed in neither. The flow
+# leaves it free only for the hold repair of the shift paths, which start at the flops. Left timed,
+# its paths into the hclk registers held the repair at about -670 ps.
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+global_connect
