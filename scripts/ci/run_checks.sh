@@ -50,6 +50,8 @@ step scan make check-scan-rmt_slice
 step scan-fails make check-scan-fails
 step slvt make check-slvt-rmt_slice
 step slvt-fails make check-slvt-fails
+step spares make check-spares-rmt_slice
+step spares-fails make check-spares-fails
 step top-synth make build/riverine_rmt/netlist.v NUM_CORES=8
 step top-early verdict build/ci/top_early run signoff/riverine_rmt.toml --early build/riverine_rmt/netlist.v \
     --out build/ci/signoff_top_early
