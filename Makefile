@@ -176,3 +176,8 @@ include tests/tests.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# congestion map of a level's global route
+report-route-%: build/%/grt.odb
+	REPORT_ODB=$(CURDIR)/$< REPORT_DIR=$(CURDIR)/build/$* \
+		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route

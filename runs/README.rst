@@ -136,3 +136,23 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - 3,045
      - Slice clock tree 1: the SRAM clocks lead, the register tree does not balance
+   * - slice clock tree 2
+     - slice
+     - clock tree with timing repair
+     - +1.3 (estimated)
+     - 0
+     - +10.0 (margin met, 2,853 hold buffers)
+     - -
+     - -
+     - 3,188
+     - Slice clock tree 2: clock gates as leaves
+   * - slice global route 4
+     - slice
+     - global route with timing repair
+     - +6.0
+     - 0
+     - +10.0 (margin met, 606 more hold buffers)
+     - 0
+     - -
+     - 3,242
+     - Slice global route 4: the band after the clock tree

@@ -61,6 +61,13 @@ Setup after the repair at global route: +6.0 ps (worst endpoint at the scan enab
 path that neither sign-off mode times, since ``scan_en`` is constant in both). Hold: 296 endpoints repaired with 606
 further hold buffers. The stage took 13.5 minutes, 8 of them in timing repair.
 
+.. image:: slice_route_4_congestion.png
+   :width: 700
+
+Congestion of run 4 (``make report-route-rmt_slice``, the global route repeated on the stage's database with the
+stage's settings): the west zone with the masked entries and the band under the first three subinterface ways are the
+most used. North is up, the macros' pin channels face each other in pairs.
+
 Open: the flow constraints of the slice still time ``scan_en`` into the scan flops' SE pins, which costs repair effort
 for paths that do not exist in either mode. The top's clock-tree hook sets that false path. For the slice it needs a new
 synthesis and placement and is left for the next full run.
