@@ -53,7 +53,7 @@ inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
 inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
-inputs_final = build/$(1)/route.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl)
+inputs_final = build/$(1)/route.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
 # The slice's views are written later in the same make, so the top keys on what they are made from: up to placement
 # the views of the placed slice, and from the clock tree on those of the routed one.
 inputs_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/place.key scripts/flow/write_views.tcl)

@@ -77,4 +77,5 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
 export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

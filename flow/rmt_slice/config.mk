@@ -73,4 +73,4 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # final
-export SKIP_REPORT_METRICS = 0
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
