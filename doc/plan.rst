@@ -38,6 +38,11 @@ It is chosen as the value whose synthesized slice comes nearest 21,000 cells. Ev
 so ``MASKED_ENTRIES`` is 16, and the slice synthesizes to about 15,300 cells. The planned size of the slice is corrected to that figure.
 The top, with the slices as black boxes, synthesizes to about 19,800 cells, of which 5,543 are flops, against its estimate of 13,000.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 850dc5e. Later changes need a reason from a report, a review finding or a failing test.
+
 Slice pipeline
 --------------
 

@@ -156,3 +156,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - 3,242
      - Slice global route 4: the band after the clock tree
+   * - slice sign-off 1
+     - slice
+     - final, GDS, whole sign-off run
+     - -77.6
+     - -1,764 (flow), 1.73 ns over 51 endpoints (sign-off)
+     - -4.8
+     - 0
+     - 0 router, 0 deck
+     - 3,242
+     - Slice sign-off 1: the first routed slice
