@@ -70,7 +70,10 @@ The worst setup path runs from ``u_command.read_index_q[4]`` through the read-ba
 ``u_command.rsp_data[43]``. Its select fans out to 64 and 44 loads with 99 ps and 45 ps of wire, and the launching
 register is clocked 30 ps after the capturing one. At global route the same slice had +6.0 ps, so the loss comes with
 the detailed wires, which the flow does not repair. The clock-pin slew comes from clones of the ``r2`` stage gate whose
-registers spread over up to 44 x 32 um. The drop on VDD is worst at the 64x28 macro on the north edge.
+registers spread over up to 44 x 32 um. The drop on VDD is worst at the 64x28 macro on the north edge: sign-off's voltage table puts that macro's supply
+terminal at 0.6888 V, while the next worst node anywhere reads 0.6940 V (0.86%). The macro's current enters M4 supply
+bars 0.096 um wide, and the M5 straps at a 5.4 um pitch cross its 14.6 um width only three times, so a denser macro
+grid over it is the fix to try.
 
 SRAM clocks
 -----------
