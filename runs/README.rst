@@ -166,3 +166,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck
      - 3,242
      - Slice sign-off 1: the first routed slice
+   * - top route 1
+     - top
+     - global route, detailed route held by its gate
+     - -28.0
+     - -
+     - -20.5
+     - 0
+     - -
+     - 4,285
+     - Top clock tree and global route 1
