@@ -176,3 +176,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - 4,285
      - Top clock tree and global route 1
+   * - slice ECO trial 1
+     - slice
+     - timing repair on extracted parasitics, incremental route not finished
+     - +5.9 (resizer, before routing)
+     - 0
+     - +10.0 (resizer)
+     - -
+     - 797 at half of the first pass
+     - -
+     - Slice timing ECO, trial 1
