@@ -19,6 +19,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         if {[llength $args] == 0 || [string match -* [lindex $args end]] || "-of_objects" in $args || "-quiet" in $args} {
             return [::checked_COMMAND {*}$args]
         }
+        if {"-filter" in $args} {
+            set found [::checked_COMMAND {*}$args]
+            if {[llength $found] == 0} {
+                fail "constraints: COMMAND $args matches nothing"
+            }
+            return $found
+        }
         set found {}
         foreach pattern [lindex $args end] {
             set matched [::checked_COMMAND -quiet {*}[lrange $args 0 end-1] $pattern]
