@@ -97,7 +97,7 @@ proc ::spares::cluster {name x y clocks units} {
     set counts {}
     for {set index 0} {$index < $units} {incr index} {
         set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$vt] "tie_${name}_$index"]
-        set low [odb::dbNet_create $block "tie_${name}_$index"]
+        set low [odb::dbNet_create $block "${name}_low_$index"]
         [$tie findITerm L] connect $low
         power $tie
         $tie setDoNotTouch 1
