@@ -39,4 +39,6 @@ level then held 28,474 cells, 4,284.7 um2.
 The setup miss is the budget of the slices' ``in_valid`` inputs, whose setup arc in the slice view covers the fan-out of
 the valid bit inside the slice. It depends on the slice's own timing, which is to change with its timing ECO.
 Detailed routing was then started from the same global route with the gate at 30 ps on the command line
-(``DETAILED_ROUTE_SLACK_LIMIT=30``, 10 threads); record Top route 2 follows it.
+(``DETAILED_ROUTE_SLACK_LIMIT=30``, 10 threads). Its first pass took 49 minutes (pin access 8) and ended with 9,060
+violations, and the second pass was at half way with 4,626 when this record was written, so the top had no routed
+database, GDS or whole sign-off run at that point.
