@@ -1,4 +1,8 @@
 NUM_CORES ?= 8
+# Threads of each level's flow, pinned: the detailed router's result depends on the count. The top
+# routes alone, once the slice is done.
+THREADS_rmt_slice = 8
+THREADS_riverine_rmt = 12
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl
 export TMPDIR = /tmp
@@ -12,7 +16,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	RTL_DIR=$(abspath $(RTL_DIR)) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(THREADS_$(1)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = build/$(1)/results/asap7/$(1)/base
 stamp = scripts/flow/stamp
@@ -35,6 +39,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 
 # The inputs of each stage are hashed into its key when make starts. A key changes only with the
@@ -53,12 +58,13 @@ inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
 inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
-inputs_final = build/$(1)/route.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
+inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl
+inputs_final = build/$(1)/eco.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
 # The slice's views are written later in the same make, so the top keys on what they are made from: up to placement
 # the views of the placed slice, and from the clock tree on those of the routed one.
 inputs_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/place.key scripts/flow/write_views.tcl)
 inputs_final_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/final.key scripts/flow/write_views.tcl)
-STAGES = netlist synth floorplan globalplace place cts grt route final
+STAGES = netlist synth floorplan globalplace place cts grt route eco final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(if $(shell $(stamp) build/$(level)/$(stage).key $(call inputs_$(stage),$(level)) || echo failed),\
 		$(error cannot hash the inputs of $(level) $(stage)))))
@@ -112,9 +118,16 @@ build/%/route.odb: build/%/route.key build/%/grt.odb
 	$(call orfs,$*,final) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_out,$*,5_route,route)
 
-# metal fill, extraction, final reports and GDS
-build/%/final.odb: build/%/final.key build/%/route.odb
+# timing ECO on extracted parasitics, with the changed nets routed again
+build/%/eco.odb: build/%/eco.key build/%/route.odb
 	$(call stage_in,$*,route,5_route)
+	rm -f $(call results,$*)/5_eco.odb $(call results,$*)/5_eco.sdc
+	$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage_out,$*,5_eco,eco)
+
+# metal fill, extraction, final reports and GDS
+build/%/final.odb: build/%/final.key build/%/eco.odb
+	$(call stage_in,$*,eco,5_route)
 	$(call orfs,$*,final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for file in gds v spef; do cp $(call results,$*)/6_final.$$file build/$*/final.$$file || exit 1; done
 	$(call stage_out,$*,6_final,final)

@@ -5,8 +5,11 @@
 # builds a deep tree under each gate and balances the gates against the ungated registers only
 # coarsely. Here each gate with more than GATE_GROUP registers is split, by halving its registers
 # along the longer side of their bounding box until no part has more than GATE_GROUP, into clones
-# that share its clock, enable and test-enable nets. Each clone stands at the centre of its part
-# and drives it directly, so every gate becomes a leaf of the tree, like a leaf buffer.
+# that share its clock, enable and test-enable nets. A part is also halved while its bounding box is
+# wider plus higher than GATE_SPAN um: with 20 registers spread over up to 44 x 32 um, a clone's
+# wire gave clock pins 105 ps of slew at the typical corner against the 60 ps limit (record Slice
+# sign-off 1). Each clone stands at the centre of its part and drives it directly, so every gate
+# becomes a leaf of the tree, like a leaf buffer.
 #
 # The clones keep the gate's function (same enable, same test enable), and the equivalence check
 # takes clock gates as enables. The procedure returns the gated nets, which the tree builder should
@@ -15,24 +18,25 @@
 
 namespace eval ::gates {}
 
-proc ::gates::split {points limit} {
-    # points: list of {x y iterm}; returns a list of parts
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
+proc ::gates::split {points limit span} {
+    # points: list of {x y iterm}; span in database units; returns a list of parts
     set xs [lmap p $points {lindex $p 0}]
     set ys [lmap p $points {lindex $p 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] == 1 || ([llength $points] <= $limit && $width + $height <= $span)} {
+        return [list $points]
+    }
     set index [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $index $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [::gates::split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [::gates::split [lrange $sorted $half end] $limit]]
+    return [concat [::gates::split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [::gates::split [lrange $sorted $half end] $limit $span]]
 }
 
-proc ::gates::clone {limit} {
+proc ::gates::clone {limit span} {
     set block [ord::get_db_block]
+    set span [expr {round($span * [$block getDbUnitsPerMicron])}]
     set db [ord::get_db]
     set gates {}
     foreach inst [$block getInsts] {
@@ -70,7 +74,7 @@ proc ::gates::clone {limit} {
         }
         $gate swapMaster $strong
         incr resized
-        set parts [::gates::split $points $limit]
+        set parts [::gates::split $points $limit $span]
         set inputs {}
         foreach pin {CLK ENA SE} {
             dict set inputs $pin [[$gate findITerm $pin] getNet]
@@ -103,6 +107,6 @@ proc ::gates::clone {limit} {
             incr k
         }
     }
-    puts "gates: [llength $gates] clock gates resized to x4, $created clones added (at most $limit registers each)"
+    puts "gates: [llength $gates] clock gates resized to x4, $created clones added (at most $limit registers each, and [format %.1f [expr {$span / double([$block getDbUnitsPerMicron])}]] um wide plus high)"
     return $leaves
 }

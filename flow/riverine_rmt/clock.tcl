@@ -76,6 +76,11 @@ proc reach {net towards} {
             continue
         }
         dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {![string match scan_* [$bterm getName]] && ![string match test_* [$bterm getName]]} {
+                lappend registers @port
+            }
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
@@ -119,10 +124,11 @@ foreach slice $slices {
             lappend clocked $register
         }
     }
-    if {![llength $clocked]} {
-        utl::error FLW 931 "clock: no core_clk register of the top exchanges data with $name"
+    set ports [llength [lsearch -all -exact $registers @port]]
+    if {![llength $clocked] && !$ports} {
+        utl::error FLW 931 "clock: no core_clk register or port of the top exchanges data with $name"
     }
-    dict set partners $name $clocked
+    dict set partners $name [list $clocked $ports]
 }
 
 # a clock buffer at x y (um), its input on net and its output on a new net
@@ -225,12 +231,26 @@ proc slice_arrivals {slices} {
     return $found
 }
 
-# the arrival that each slice pin needs: its partners' mean, less the slice's insertion
+# The arrival that each slice pin needs: its partners' mean, less the slice's insertion. A slice pin
+# wired to a port of the top (the header stream) counts as one partner at the mean of all the top's
+# registers, since the port budgets count from there: with register partners alone, the slices were
+# clocked about 50 ps before that mean and the header inputs missed setup by 28 ps at global route
+# (record Top clock tree and global route 1).
 proc slice_targets {partners insertion} {
     set latencies [register_latencies]
+    set everyone [mean_latency $latencies [dict keys $latencies]]
     set found {}
-    dict for {name registers} $partners {
-        set mean [mean_latency $latencies $registers]
+    dict for {name partner} $partners {
+        lassign $partner registers ports
+        set count [llength $registers]
+        if {$count} {
+            set mean [mean_latency $latencies $registers]
+        } else {
+            set mean $everyone
+        }
+        set mean [dict map {corner ps} $mean {
+            expr {($ps * $count + [dict get $everyone $corner] * $ports) / ($count + $ports)}
+        }]
         dict set found $name [dict map {corner ps} $mean {expr {$ps - [dict get $insertion $corner]}}]
     }
     return $found
@@ -358,9 +378,9 @@ foreach slice $slices {
         set_padding $name $count
     }
     set target [dict get $targets $name]
-    utl::report [format "clock: %s pin at %.1f ps (slow) and %.1f ps (fast), target %.1f and %.1f, %d padding buffers, %d partner registers" \
+    utl::report [format "clock: %s pin at %.1f ps (slow) and %.1f ps (fast), target %.1f and %.1f, %d padding buffers, %d partner registers, %d pins to ports" \
         $name [dict get $arrival slow] [dict get $arrival fast] [dict get $target slow] [dict get $target fast] $count \
-        [llength [dict get $partners $name]]]
+        [llength [lindex [dict get $partners $name] 0]] [lindex [dict get $partners $name] 1]]
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again

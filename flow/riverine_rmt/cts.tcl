@@ -1,7 +1,7 @@
 # Every clock gate becomes a leaf of the tree, and the tree builder leaves the gated nets alone.
 # The builder takes the gates for macros and clusters them by its macro settings.
 source $::env(COMMON_DIR)/gates.tcl
-set leaves [::gates::clone $::env(GATE_GROUP)]
+set leaves [::gates::clone $::env(GATE_GROUP) $::env(GATE_SPAN)]
 set_cts_config -skip_nets [join $leaves] -macro_clustering_size 10 -macro_clustering_max_diameter 20
 
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on M5 (19 ohm/um).

@@ -6,9 +6,124 @@ foreach inst [$block getInsts] {
     }
 }
 
-# register latencies of the bare tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# The tree builder takes the clock gates for macro sinks and balances the ungated registers' tree
+# against the gates' clock pins, not against the registers behind them, with delay buffers ahead of
+# the register tree. On the routed slice of record Slice sign-off 1 the ungated registers were
+# clocked 30 ps (SS) after the gated ones, and the worst path (read index to read-back data) ran
+# from the first kind to the second. The chain ahead of the register tree is therefore rebuilt
+# here with the count and last size that bring the two groups' mean arrivals closest, averaged
+# over the slow and fast corners.
+proc group_means {} {
+    set sums {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set group ungated
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set group gated
+            }
+        }
+        dict for {corner time} $corners {
+            if {![dict exists $sums "$group $corner count"]} {
+                dict set sums "$group $corner count" 0
+                dict set sums "$group $corner sum" 0.0
+            }
+            dict incr sums "$group $corner count"
+            dict set sums "$group $corner sum" [expr {[dict get $sums "$group $corner sum"] + $time * 1e12}]
+        }
+    }
+    set means {}
+    foreach group {gated ungated} {
+        foreach corner {slow fast} {
+            dict set means $group $corner [expr {[dict get $sums "$group $corner sum"] / [dict get $sums "$group $corner count"]}]
+        }
+    }
+    return $means
+}
+
+set block [ord::get_db_block]
+set regs_root ""
+foreach iterm [[$block findNet core_clk_regs] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set regs_root [$iterm getInst]
+    }
+}
+if {$regs_root eq ""} {
+    error "clock: the tree builder left no driver on core_clk_regs"
+}
+set port_net [[$block findBTerm core_clk] getNet]
+set chain {}
+set net [[$regs_root findITerm A] getNet]
+while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}} {
+        error "clock: the register tree's root [$regs_root getName] is not reached from core_clk through buffers"
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+}
+set chain_location [[$regs_root findITerm A] getBBox]
+set chain_x [$chain_location xMin]
+set chain_y [[$regs_root getBBox] yMin]
+
+proc set_chain {count size} {
+    upvar 1 chain chain block block port_net port_net regs_root regs_root chain_x chain_x chain_y chain_y
+    foreach inst $chain {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && $out ne $port_net} {
+            odb::dbNet_destroy $out
+        }
+    }
+    set chain {}
+    [$regs_root findITerm A] disconnect
+    set net $port_net
+    for {set i 0} {$i < $count} {incr i} {
+        set master [[ord::get_db] findMaster [expr {$i == $count - 1 ? $size : "BUFx24_ASAP7_75t_L"}]]
+        set inst [odb::dbInst_create $block $master "regs_delay_$i"]
+        $inst setLocation [expr {$chain_x - ($count - $i) * [$master getWidth]}] $chain_y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "regs_delay_net_$i"]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        lappend chain $inst
+    }
+    [$regs_root findITerm A] connect $net
+}
+
+set original [llength $chain]
+set best {}
+for {set count 0} {$count <= $original + 1} {incr count} {
+    foreach size [expr {$count ? {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L} : {none}}] {
+        set_chain $count $size
+        estimate_parasitics -placement
+        set means [group_means]
+        set offset 0.0
+        foreach corner {slow fast} {
+            set offset [expr {$offset + ([dict get $means ungated $corner] - [dict get $means gated $corner]) / 2}]
+        }
+        puts [format "clock: %d delay buffers ahead of the register tree (last %s): ungated registers %.1f ps after gated (mean of SS and FF)" \
+            $count $size $offset]
+        if {![llength $best] || abs($offset) < abs([lindex $best 2])} {
+            set best [list $count $size $offset]
+        }
+    }
+}
+lassign $best count size offset
+set_chain $count $size
+puts [format "clock: kept %d delay buffers (last %s), offset %.1f ps, where the tree builder had %d" $count $size $offset $original]
+
+# register latencies of the bare tree
 estimate_parasitics -placement
 set latencies {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {

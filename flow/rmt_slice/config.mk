@@ -60,7 +60,12 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 # clock
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export GATE_GROUP = 20
+export GATE_SPAN = 24
 export HOLD_SLACK_MARGIN = 10
+# Repair after the tree and after global route works to 25 ps of setup. On the routed slice of record
+# Slice sign-off 1, extraction gave nets over 10 fF 8.6% more wire capacitance than the global-route
+# estimate of the same netlist, and the worst path lost 83 ps from global route (+6.0) to sign-off.
+export SETUP_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
@@ -71,6 +76,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # routing
 # layers M2 to M6 (floorplan); the kit has no antenna rules
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# eco
+# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
+# the changed nets; none runs when the routed level has no miss.
+export ECO_ROUNDS = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

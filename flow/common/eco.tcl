@@ -1,0 +1,192 @@
+# Timing ECO on the routed level, between detailed routing and the final stage.
+#
+# Timing after detailed routing is read from extracted parasitics, which the global-route estimate
+# misses by up to 83 ps on the slice (record Slice sign-off 1). This stage extracts the routed
+# database, repairs slew, load, setup and hold on the extracted figures, legalizes only the cells
+# that changed, routes again the nets whose pins changed, and places the fillers back. With no
+# violation before repair it only copies the database. It stops, rather than writing a database,
+# when detailed routing leaves a violation.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# RCX rewrites the wires that it extracts, and the detailed router then reads the old routing
+# back with hundreds of thousands of violations. Each extraction therefore runs on a saved copy
+# of the database in a session of its own. Sign-off times each corner in a session of its own,
+# so the parasitics are read for each corner rather than once for both.
+set extract_script $::env(OBJECTS_DIR)/eco_extract.tcl
+set script [open $extract_script w]
+puts $script {read_db $::env(ECO_EXTRACT_ODB)}
+# the platform's cut resistances, as its estimates use them
+puts $script {foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}}
+puts $script {define_process_corner -ext_model_index 0 X}
+puts $script {extract_parasitics -ext_model_file $::env(RCX_RULES)}
+puts $script {write_spef $::env(ECO_EXTRACT_SPEF)}
+close $script
+
+proc extract_timing {} {
+    set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/5_eco_extract.odb
+    set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco.spef
+    write_db $::env(ECO_EXTRACT_ODB)
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/eco_extract.tcl \
+        >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
+    }
+}
+
+proc report_figures {label} {
+    set setup_wns [sta::worst_slack -corner slow -max]
+    set setup_tns [sta::total_negative_slack -corner slow -max]
+    set hold_wns [sta::worst_slack -corner fast -min]
+    set hold_tns [sta::total_negative_slack -corner fast -min]
+    puts [format "eco %s: setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
+        $label $setup_wns $setup_tns $hold_wns $hold_tns]
+    return [list $setup_wns $hold_wns]
+}
+
+# The resizer estimates the nets that it changes from the global route, so that source is set
+# before the extracted parasitics are read over it.
+estimate_parasitics -global_routing
+extract_timing
+lassign [report_figures "before"] setup_wns hold_wns
+
+set setup_margin 5
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Slew and load limits are read on the same parasitics.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical [electrical_misses]
+puts "eco before: $electrical slew and load misses"
+
+# At most ECO_ROUNDS rounds: each costs a detailed route of the changed nets.
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {incr round} {
+
+    # cells and connections before repair
+    remove_fillers
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+
+    # repair
+    repair_design_helper
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # changed cells
+    set changed {}
+    set moving {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend changed $inst
+            dict set moving $name 1
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            dict set moving $name 1
+            incr resized
+        }
+    }
+    set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+    puts "eco round $round: $added cells added, $resized resized, $removed removed"
+
+    # Only the changed cells may move, so every other placed cell is locked around the
+    # legalization and released after it.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of nets whose pins changed, moved or were resized are removed and routed anew.
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco round $round: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    # The database keeps the guides of every net, and track assignment would lay wires along
+    # them over the old ones. Only the nets that lost their wires keep their guides.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+
+    # A routed block can stop with DRT-1231 on a pin without an access point, on a net that was not
+    # touched. That net has no guides left, so the stage stops and names it.
+    if {[catch {detailed_route {*}$route_args} message]} {
+        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+        error "eco round $round: detailed route stopped: $message"
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco round $round: $violations routing violations"
+    if {$violations > 0} {
+        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+        error "eco round $round: $violations routing violations remain, see 5_eco_drc.rpt"
+    }
+
+    # fill and check
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    extract_timing
+    lassign [report_figures "after round $round"] setup_wns hold_wns
+    puts "eco after round $round: [electrical_misses] slew and load misses"
+}
+
+write_db $::env(RESULTS_DIR)/5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
