@@ -234,9 +234,13 @@ Clock gates
 Clock gates use the wrapper ``rmt_clock_gate`` around the ASAP7 ICG cell, with ``scan_en`` as the test enable.
 The header pipeline stages are gated by valid, the masked-entry words by their write, the command buffer storage and the response register by their load.
 
-Before the clock tree, every gate that drives more than 20 registers is cloned, with its registers split by location into groups of at most 20.
+Before the clock tree, every gate that drives more than 20 registers, or registers spread over more than 24 um of width plus height, is cloned,
+with its registers split by location into groups within both limits.
 Each clone sits among its group and drives it directly, so that the gates are the leaves of the tree and the tree balances them against the leaf buffers of the ungated registers.
 A header stage gate drives up to 351 registers across the whole slice, which a single gate with a tree of its own below it left 83 ps apart (SS).
+Groups of 20 without the span limit left registers spread over up to 44 x 32 um, whose clock pins had 105 ps of slew at the typical corner against the limit of 60 (record Slice sign-off 1).
+After the tree, the delay chain that the tree builder puts ahead of the ungated register tree is rebuilt with the count and size
+that bring the gated and ungated registers' mean arrivals closest (mean of SS and FF).
 
 Each SRAM clock pin is driven by a buffer of its own beside the pin, hung on the tap of the register tree that clocks the macro 25 ps (FF) ahead of the mean of its launching registers.
 The early clock gives the fakeram inputs part of their hold time and costs the address path, which has setup slack.

@@ -156,16 +156,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     puts "eco round $round: [dict size $touched] nets rerouted"
     global_route -end_incremental
 
-    # The database keeps the guides of every net, and track assignment would lay wires along
-    # them over the old ones. Only the nets that lost their wires keep their guides.
+    # Every other net loses its wires too and keeps its guides, so that the detailed router lays
+    # the whole level again along the global route. With the untouched wires kept and their guides
+    # cleared, the router could not move them: on the routed slice of record Slice sign-off 1 it
+    # ended its third pass at 35 violations against them and did not finish (record Slice timing
+    # ECO, trial 1). With the guides kept as well, it laid new wires over the old ones.
+    set kept 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net clearGuides
+            odb::dbWire_destroy [$net getWire]
+            incr kept
         }
     }
+    puts "eco round $round: $kept more nets routed again along their guides"
 
-    # A routed block can stop with DRT-1231 on a pin without an access point, on a net that was not
-    # touched. That net has no guides left, so the stage stops and names it.
     if {[catch {detailed_route {*}$route_args} message]} {
         write_db $::env(RESULTS_DIR)/5_eco-failed.odb
         error "eco round $round: detailed route stopped: $message"

@@ -62,6 +62,11 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export GATE_GROUP = 20
 export GATE_SPAN = 24
+# One buffer per 100 um of the register tree's H-tree branches, where the builder's default put two
+# on each branch of its four levels. With the earlier views of the routed slice, the repair after
+# the tree then met hold with 1,288 buffers at 744 endpoints on this placement, where the default
+# had needed 1,626 at 904 on the top's previous placement (trials, record Top clock tree 2).
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
