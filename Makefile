@@ -194,3 +194,8 @@ clean:
 report-route-%: build/%/grt.odb
 	REPORT_ODB=$(CURDIR)/$< REPORT_DIR=$(CURDIR)/build/$* \
 		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+
+# layout picture of a routed level (build/LEVEL/final.png), the source of the pictures in runs/
+picture-%: build/%/final.odb
+	PICTURE_ODB=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/build/$*/final.png PICTURE_RESOLUTION=$(if $(filter rmt_slice,$*),0.2,0.4) \
+		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/picture.tcl RUN_LOG_NAME_STEM=picture
