@@ -34,3 +34,35 @@ Detailed route (49 min 17 s, 8 threads, 16.7 GB)
 ------------------------------------------------
 
 Violations after each pass: 9,889, 1,985, 1,708, 67, 7, 7, 0. The stage took 70 min in all.
+
+Timing ECO (stage ``eco``, 8 threads)
+-------------------------------------
+
+``make rmt_slice-final`` at commit 6973c38 ran the eco stage and the final stage. Extraction (its own session), then
+the figures the resizer read on the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After one round
+   * - setup WNS, TNS (SS)
+     - -75.1 ps, -1,530.6 ps
+     - -56.4 ps, -750.5 ps
+   * - hold WNS, TNS (FF)
+     - -8.1 ps, -61.7 ps
+     - +6.9 ps, 0
+   * - slew and load misses
+     - 53
+     - 0
+
+Repair inserted 7 buffers on 5 nets for slew, resized 34 cells, swapped pins on 4 and inserted 2 buffers for setup
+(57 endpoints), and inserted 223 hold buffers (224 endpoints): 232 cells added and 32 resized, 589 nets with changed
+pins. Every signal net was then routed again along its guides: violations after each pass 9,731, 1,984, 1,734, 51, 7,
+6, 6, 0. The final report reads the same -56.4 ps (TNS -750.5 ps). The whole make took 57 min.
+
+The worst path is still the read-back path (``u_command.read_index_q[4]`` to ``u_command.rsp_data[6]``). Before the
+ECO it read -75.1 ps from the extraction and +43.0 ps from the global-route estimate of the same database: 118.6 ps more
+data-path delay, most of it on x1 cells of the read-back mux driving 10 to 19 fF, whose wire capacitance the extraction
+puts 25 to 35% above the estimate.
