@@ -186,3 +186,53 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 797 at half of the first pass
      - -
      - Slice timing ECO, trial 1
+   * - slice ECO trials 4 and 5
+     - slice
+     - timing ECO script on the slice of sign-off 1, stopped in detailed routing
+     - -
+     - -
+     - -
+     - -
+     - 35 left by the incremental route (trial 4)
+     - -
+     - Slice timing ECO, trial 1
+   * - slice route 5
+     - slice
+     - floorplan to detailed route, with clone spans, the 64x28 grid and a 25 ps setup margin
+     - +14.6 (global route)
+     - 0
+     - +10.0 (margin met, 2,612 + 363 hold buffers)
+     - 0
+     - 0 router
+     - -
+     - Slice route 5: the slice rebuilt with clone spans, the 64x28 grid and a setup margin
+   * - slice eco stage 1
+     - slice
+     - timing ECO on extracted parasitics, whole level routed again, final and GDS
+     - -56.4 (from -75.1)
+     - -750.5
+     - +6.9
+     - -
+     - 0 router
+     - 3,277
+     - Slice route 5: the slice rebuilt with clone spans, the 64x28 grid and a setup margin
+   * - slice sign-off 2
+     - slice
+     - whole sign-off run
+     - -56.4
+     - 0.75 ns over 39 endpoints (sign-off)
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - 3,277
+     - Slice sign-off 2: the rebuilt slice after its timing ECO
+   * - top clock tree 2
+     - top
+     - clock tree (two trials and the stage), global route
+     - -12.6 (global route)
+     - -12.6
+     - -0.6
+     - 0
+     - -
+     - -
+     - Top clock tree 2
