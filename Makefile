@@ -47,7 +47,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 # when something that it reads has changed.
 inputs_netlist = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/$(1)/config.mk:design flow/$(1)/config.mk:corners \
 	flow/$(1)/config.mk:synthesis
-inputs_synth = build/$(1)/netlist.key $(wildcard constraints/*.sdc) $(call inputs_views,$(1))
+inputs_synth = build/$(1)/netlist.key $(wildcard constraints/*.sdc) $(call inputs_final_views,$(1))
 inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/config.mk:power flow/$(1)/outline.tcl \
 	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/fastroute.tcl) flow/common/pins.tcl \
 	flow/common/scan.tcl
@@ -60,9 +60,8 @@ inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)
 inputs_route = build/$(1)/grt.key
 inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl
 inputs_final = build/$(1)/eco.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
-# The slice's views are written later in the same make, so the top keys on what they are made from: up to placement
-# the views of the placed slice, and from the clock tree on those of the routed one.
-inputs_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/place.key scripts/flow/write_views.tcl)
+# The slice's views are written later in the same make, so the top keys on what they are made from: those of the
+# routed slice from the top's database on. The top's netlist alone is synthesized against the placed slice's views.
 inputs_final_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/final.key scripts/flow/write_views.tcl)
 STAGES = netlist synth floorplan globalplace place cts grt route eco final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
@@ -76,22 +75,22 @@ build/%/netlist.v: build/%/netlist.key
 	cp $(call results,$*)/1_2_yosys.v $@
 build/%/synth.odb: build/%/synth.key build/%/netlist.v
 	cp constraints/$*_flow.sdc $(call results,$*)/1_2_yosys.sdc
-	$(call orfs,$*) do-1_synth
+	$(call orfs,$*,final) do-1_synth
 	cp $(call results,$*)/1_synth.odb $@
 
 # floorplan, macros, taps and power grid
 build/%/floorplan.odb: build/%/floorplan.key build/%/synth.odb
-	$(call orfs,$*) do-floorplan
+	$(call orfs,$*,final) do-floorplan
 	cp $(call results,$*)/2_floorplan.odb $@
 
 # global placement with the scan chains stitched
 build/%/globalplace.odb: build/%/globalplace.key build/%/floorplan.odb
-	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,$*,final) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(call results,$*)/3_3_place_gp.odb $@
 
 # repair of slew and load, and detailed placement
 build/%/place.odb: build/%/place.key build/%/globalplace.odb
-	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,$*,final) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call results,$*)/3_place.odb $@
 	cp $(call results,$*)/3_place.sdc build/$*/place.sdc
 
@@ -135,7 +134,9 @@ build/%/final.odb: build/%/final.key build/%/eco.odb
 .SECONDARY:
 
 # The slice's abstract and timing views for the top, each corner in a session of its own: those of the
-# placed slice for the top's synthesis and placement, and those of the routed slice from its clock tree on.
+# placed slice for the top's netlist alone, and those of the routed slice for its database from the start.
+# The placed slice's abstract leaves open a strip along the slice's edge that routing fills later, and a
+# top placed and routed on it had its wires there (record Top sign-off 1).
 build/rmt_slice/views_place/rmt_slice.lef: build/rmt_slice/place.odb
 	$(foreach corner,slow fast typical,VIEW_CORNER=$(corner) VIEW_ODB=$(CURDIR)/$< VIEW_SDC=constraints/rmt_slice_func.sdc \
 		VIEW_DIR=$(CURDIR)/build/rmt_slice/views_place $(call orfs,rmt_slice) run \
@@ -145,7 +146,7 @@ build/rmt_slice/views/rmt_slice.lef: build/rmt_slice/final.odb
 		VIEW_SDC=constraints/rmt_slice_func.sdc VIEW_DIR=$(CURDIR)/build/rmt_slice/views $(call orfs,rmt_slice) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
 build/riverine_rmt/netlist.v: | build/rmt_slice/views_place/rmt_slice.lef
-build/riverine_rmt/cts.odb: build/rmt_slice/views/rmt_slice.lef
+build/riverine_rmt/synth.odb: build/rmt_slice/views/rmt_slice.lef
 
 # CI: the slice through global placement, held to its constraints, macros and supplies
 ci-flow: check-flow
@@ -158,7 +159,7 @@ check-flow: build/rmt_slice/globalplace.odb
 # timing, congestion and pictures of a placed level
 report-%: build/%/place.odb
 	REPORT_ODB=$(CURDIR)/$< REPORT_SDC=constraints/$*_func.sdc REPORT_DIR=$(CURDIR)/build/$* \
-		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # the placed slice held to its floorplan and scan targets
 FLOORPLAN_STAGE ?= place

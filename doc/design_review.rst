@@ -42,7 +42,7 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported (records Slice clock tree 2 and Slice sign-off 1: on the routed slice every SRAM input meets hold at FF, worst +29.4 ps, but the measured clock leads of 13 to 50 ps miss the planned 20 to 30 ps)
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing)
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious
@@ -52,12 +52,12 @@ Plan review
      - A spare grid of 35 um cannot land in all three 14 um pin channels, leaving points over 40 um from a spare.
      - serious
      - Clusters placed by region, one in each pin channel.
-     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on the placed slice (3.94%, worst point 21.5 um from a spare flop) and, in a trial, on the placed top (3.92%, 20.6 um).
+     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on the placed slice (3.94%, worst point 21.5 um from a spare flop), on the routed slice (3.45%, 21.6 um, record Slice sign-off 2), in a trial on the placed top (3.92%, 20.6 um), and on the routed top (3.49%, 20.7 um, record Top sign-off 1).
    * - R8
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice reads 1.60% against its 1.0% (record Slice sign-off 1). The top's feed points on its M7 straps are generated (``signoff/riverine_rmt.power.toml``); the top is not routed yet.
+     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (``signoff/riverine_rmt.power.toml``), reads 33.0% on VDD against its 2.0% (record Top sign-off 1), open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor
@@ -72,7 +72,7 @@ Plan review
      - The header bus could not cross the macros on M5, which runs vertically.
      - minor
      - The bus crosses on M6 over the macros and in the band beside them.
-     - slice global route with no overflow and its congestion map after the clock tree (record Slice global route 4), and detailed routing with no violation (record Slice sign-off 1).
+     - slice global route with no overflow and its congestion map after the clock tree (record Slice global route 4), and detailed routing with no violation (records Slice sign-off 1 and Slice route 5).
    * - R12
      - A throughput window from the first input to the last output reads 7.497 against a limit of 7.5.
      - minor
@@ -82,7 +82,7 @@ Plan review
      - The top's spare flops in the channels and margins had no clock leaf nearby.
      - minor
      - They are clock-tree sinks in A0.
-     - spare-cell script, which checks that every spare flop's clock pin is on a clock net; it passes on the placed slice, and in a trial on the placed top with spare flops on both ``core_clk`` and ``hclk``.
+     - spare-cell script, which checks that every spare flop's clock pin is on a clock net; it passes on the placed and routed slice, in a trial on the placed top with spare flops on both ``core_clk`` and ``hclk``, and on the routed top (record Top sign-off 1).
    * - R14
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
