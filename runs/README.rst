@@ -236,3 +236,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Top clock tree 2
+   * - top sign-off 1
+     - top
+     - detailed route (12 threads), final, GDS, whole sign-off run
+     - -46.1
+     - 0.34 ns over 28 endpoints (sign-off)
+     - -18.4
+     - 0
+     - 0 router, 0 deck (294 windows), LVS 5 shorts
+     - 4,348
+     - Top sign-off 1: the first routed top

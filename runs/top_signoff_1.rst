@@ -28,10 +28,20 @@ Clock tree and global route: record Top clock tree 2.
 Verdict
 -------
 
+.. code-block:: text
+
+   SIGNOFF FAIL riverine_rmt (not signed off): 7 passed; failed: gatesim, equiv, rtl, placement, grid, routing,
+   antenna, power, drc, corners, parasitics, sdc, constrained, exceptions, faults, record; open: structure, crossings,
+   macros, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, rebuilt
+
+The run took 67 minutes at 8 cores, 66 of them in the DRC deck, which ran on 294 of the die's 1,470 windows and found
+no marker beyond the 17 rules that stock blocks break too (93,947 markers there, not judged). The planted faults were
+caught. Power on the workload reads 441.6 mW for the whole block.
+
 Every check named under "failed" below, except where a figure is given, failed only because its pending row had nothing
 left to cover (``fail pending/*: nothing fails under the pending row``): gate-level bench, equivalence, RTL comparison,
-placement, grid, routing, antenna, power, corners, parasitics, SDC, constraints and exceptions pass on the top, and
-their rows are removed. Bench, coverage, mutants (the same two override-reset survivors as in record Bench, coverage
+placement, grid, routing, antenna, power, DRC, corners, parasitics, SDC, constraints, exceptions, faults and record
+pass on the top, and their rows are removed. Bench, coverage, mutants (the same two override-reset survivors as in record Bench, coverage
 and mutants), size and design passed outright.
 
 .. list-table::
