@@ -87,7 +87,7 @@ Plan review
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session.
-     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing case ``make flat-timing-fails``). The top is not routed yet, so flat timing has not run on final netlists.
+     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels (record Flat timing 1) it reads setup -51.7 ps and hold -53.7 ps at SS in func, against -53.5 and +7.7 in the top's own run: open.
 
 Second review cases
 -------------------

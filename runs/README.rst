@@ -246,3 +246,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck (294 windows), LVS 5 shorts
      - 4,348
      - Top sign-off 1: the first routed top
+   * - flat timing 1
+     - both
+     - flat timing of the final netlists and SPEF across the hierarchy
+     - -51.7
+     - -4,647.0
+     - -53.7 (SS), -41.9 (FF)
+     - -
+     - -
+     - -
+     - Flat timing 1: both routed levels across the hierarchy

@@ -5,7 +5,7 @@ MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x28.v
 
 build/xprop/kit_cells.v: scripts/sim/kit_cell_models.sh
 	mkdir -p $(dir $@)
-	scripts/sim/kit_cell_models.sh $@ ICGx1_ASAP7_75t_R
+	FLOW_HOME=$(FLOW_HOME) scripts/sim/kit_cell_models.sh $@ ICGx1_ASAP7_75t_R
 
 # four-state simulation: no control output unknown after reset
 .PHONY: xprop

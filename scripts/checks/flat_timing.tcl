@@ -138,14 +138,71 @@ if {$annotated} {
     read_spef [format $::env(FLAT_TOP_SPEF) $corner]
 }
 
-# Every driver must be annotated, since a missing net would be timed with no wire at all.
+# Every driver with a load must be annotated, since a missing net would be timed with no wire at all.
+# A driver whose net reaches nothing (an unused output of a spare or clock-load cell, an unread input
+# port) has no wire to annotate; those are counted and printed apart. Drivers that the report calls
+# partially annotated are nets split at a slice pin between the two SPEF files, and are printed too.
 set unannotated 0
+set floating 0
 if {$annotated} {
     with_output_to_variable annotation {
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
     }
-    puts $annotation
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+        puts "FLAT FAIL: the annotation report has no count of unannotated drivers"
+        exit 1
+    }
+    regsub {Found \d+ partially unannotated drivers.*} $annotation "" unannotated_part
+    regsub {^.*?Found \d+ unannotated drivers\.} $unannotated_part "" unannotated_part
+    set names {}
+    foreach line [split $unannotated_part "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend names [string trim $line]
+        }
+    }
+    if {[llength $names] != $listed} {
+        puts "FLAT FAIL: the annotation report lists [llength $names] unannotated drivers but counts $listed"
+        exit 1
+    }
+    foreach name $names {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            set object [get_ports -quiet $name]
+        }
+        if {$object eq ""} {
+            puts "FLAT FAIL: unannotated driver $name is neither a pin nor a port"
+            exit 1
+        }
+        set loads 0
+        if {[get_pins -quiet $name] ne ""} {
+            set net [get_nets -quiet -of_objects $object]
+        } else {
+            set net [get_nets -quiet $name]
+        }
+        if {$net ne ""} {
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_full_name $pin] ne $name} {
+                    incr loads
+                }
+            }
+            if {[catch {llength [get_ports -quiet -of_objects $net]} ports]} {
+                puts "FLAT FAIL: cannot list the ports on the net of $name: $ports"
+                exit 1
+            }
+            incr loads $ports
+            if {[get_pins -quiet $name] eq ""} {
+                incr loads -1
+            }
+        }
+        if {$loads > 0} {
+            incr unannotated
+            puts "unannotated driver with a load: $name"
+        } else {
+            incr floating
+        }
+    }
+    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+    puts "annotation: $listed drivers unannotated, of which $floating reach no load and $unannotated do; [expr {[info exists partial] ? $partial : "an unknown number of"}] partially annotated"
 }
 
 report_checks -path_delay max -group_path_count 10 -format end -digits 1

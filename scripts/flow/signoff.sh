@@ -41,6 +41,7 @@ step floorplan make check-floorplan FLOORPLAN_STAGE=final CHECK_ROUTED=1
 step xprop make xprop
 step flat-timing make flat-timing
 step flat-timing-fails make flat-timing-fails
+step flat-timing-fails-annotation make flat-timing-fails-annotation
 
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]

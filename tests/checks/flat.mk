@@ -27,3 +27,14 @@ flat-timing-fails:
 		$(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing_case \
 		NUM_CORES=4,build/checks/cases/flat/flat_timing.log)
 	grep -q '^FLAT FAIL: .*func' build/checks/cases/flat/flat_timing.log
+
+# The same check must fail when the top's nets have no parasitics: here a top SPEF that annotates no net.
+.PHONY: flat-timing-fails-annotation
+flat-timing-fails-annotation:
+	$(call checks_fail,FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+		FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) FLAT_TOP_SPEF=$(CURDIR)/tests/cases/checks_flat_top_unannotated.spef \
+		FLAT_TOP_REPORT=$(abspath $(FLAT_TOP_REPORT)) FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_DIR=$(abspath build/checks/cases/flat_annotation) \
+		$(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing_annotation \
+		NUM_CORES=4,build/checks/cases/flat_annotation/flat_timing.log)
+	grep -q '^FLAT FAIL: .*drivers have no parasitics' build/checks/cases/flat_annotation/flat_timing.log
