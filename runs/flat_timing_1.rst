@@ -13,7 +13,13 @@ the final netlists and SPEF of the slice of Slice sign-off 2 (read for each of t
    shift  slow          393.5        0.0       15.9        0.0      246.7        7.7      146.9        8.2
    shift  fast          591.2        0.0      -28.4     -258.0      505.4      -18.4       85.9      -10.0
 
-Verdict: ``FLAT FAIL``, in this first run for three reasons:
+A second run with the script as now committed (counting only unannotated drivers with a load) gave the same table, with
+``annotation: 8876 drivers unannotated, of which 8876 reach no load and 0 do; 4708 partially annotated`` in every session,
+and failed on timing alone. Its failing cases both fail as they must: ``make flat-timing-fails`` (one slice clocked 300 ps
+late) and ``make flat-timing-fails-annotation`` (26,303 drivers with a load unannotated when the top's SPEF annotates only
+``core_clk``).
+
+Verdict: ``FLAT FAIL``. In the first run for three reasons:
 
 - 8,876 drivers had no parasitics in every session, and the script counted each as a failure. A listing of them
   (``report_parasitic_annotation -report_unannotated`` in a separate ``sta`` session on the same files) shows that none

@@ -99,8 +99,9 @@ Causes read so far
   fields, the response register and the command buffer words (plan, section Crossings). The ``--only structure,crossings``
   run then passed every item of both but the stale pending row (7 of 8 each).
 - slack, electrical: the top had no timing ECO (``ECO_ROUNDS`` 0). A trial of one round on a copy of the routed top
-  (6 threads) read setup +3.9 ps and hold -25.6 ps before repair and inserted 215 cells; it had not finished its
-  detailed route at landing.
+  (6 threads) read setup +3.9 ps and hold -25.6 ps before repair and inserted 215 cells (12 of them hold buffers, the
+  rest for slew); it was stopped after the first pass of its detailed route (9,218 violations) to free memory for
+  flat timing, so it gives no figure after routing.
 - ir: not analysed beyond the location of the worst node; the worst terminals lie along one M1 rail in the top strip.
 
 Own scripts on the routed top
