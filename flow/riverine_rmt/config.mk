@@ -86,11 +86,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # eco
-# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the changed nets; none runs when the routed level has no miss. None at the top for now: its
-# detailed route takes about an hour and a half, and the first whole sign-off run of the top comes
-# first.
-export ECO_ROUNDS = 0
+# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route;
+# none runs when the routed level has no miss. The top's first sign-off, without a round, read hold
+# -18.4 ps at FF, 21 slew misses and a scan output 53.5 ps over its budget (record Top sign-off 1).
+export ECO_ROUNDS = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

@@ -23,7 +23,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via array between M6 and M7 breaks the V6 spacing rule, so its cuts are spread.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# The slices' M6 supply pins join the M7 straps above them.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rmt_slice -halo {1.0 1.0 1.0 1.0}
+# The slices' M6 supply pins join the M7 straps above them. The halo keeps the core grid 0.5 um
+# from each slice. At 1.0 um it cut the M5 straps in the channels short of the first row beside a
+# slice, whose rails were then fed only from the ends of the channel, up to 291 um away: the top's
+# first sign-off read 33.0% of static drop there (record Top sign-off 1). At 0.5 um every rail meets
+# an M5 strap at least every 5.4 um.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rmt_slice -halo {0.5 0.5 0.5 0.5}
 # spread cuts, as for the core grid
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
