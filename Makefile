@@ -176,7 +176,7 @@ check-floorplan-fails: build/rmt_slice/place.odb
 
 # every level from its RTL to GDS, the sign-off command on each and the project's own scripts
 .PHONY: signoff
-signoff: build/rmt_slice/final.odb build/riverine_rmt/final.odb
+signoff:
 	NUM_CORES=$(NUM_CORES) scripts/flow/signoff.sh
 
 # continuous integration, the README's test command

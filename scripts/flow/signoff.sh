@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
-# runs the sign-off command on every level and the project's own scripts on the routed layouts
+# Builds every level to GDS, runs the sign-off command on each and the project's own scripts on the
+# routed layouts. The slice's sign-off runs on a few cores while the top is placed and routed, since
+# it reads only the slice; the top's runs once the top is built, on all cores.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 mkdir -p build/signoff_all
 cores=${NUM_CORES:-8}
+# cores left beside the top's flow, whose thread count the Makefile pins
+side_cores=${SIDE_CORES:-3}
 start=$SECONDS
 failed=""
 
@@ -23,16 +27,24 @@ step() {
 
 # The command's verdict is its last line: PASS, or OPEN when every failure is on the pending list.
 verdict() {
-    local level=$1
-    signoff run signoff/$level.toml -j "$cores" --record > build/signoff_all/$level.out 2>&1
+    local level=$1 jobs=$2
+    signoff run signoff/$level.toml -j "$jobs" --record > build/signoff_all/$level.out 2>&1
     local status=$?
     cat build/signoff_all/$level.out
     [ $status -eq 0 ] && tail -n 1 build/signoff_all/$level.out | grep -q '^SIGNOFF PASS'
 }
 
-# the command on each level
-step rmt_slice verdict rmt_slice
-step riverine_rmt verdict riverine_rmt
+# the slice to GDS and its views, then its sign-off beside the top's flow
+step rmt_slice-flow make build/rmt_slice/final.odb build/rmt_slice/views/rmt_slice.lef
+step rmt_slice verdict rmt_slice "$side_cores" > build/signoff_all/rmt_slice.step 2>&1 &
+slice_pid=$!
+
+# the top to GDS, then its sign-off
+step riverine_rmt-flow make build/riverine_rmt/final.odb
+wait $slice_pid || true
+cat build/signoff_all/rmt_slice.step
+grep -q "^signoff: PASS rmt_slice " build/signoff_all/rmt_slice.step || failed="$failed rmt_slice"
+step riverine_rmt verdict riverine_rmt "$cores"
 
 # the project's own scripts on the routed levels
 step checks make checks CHECKS_STAGE=final NUM_CORES="$cores"
