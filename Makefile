@@ -52,7 +52,7 @@ inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/
 	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/fastroute.tcl) flow/common/pins.tcl \
 	flow/common/scan.tcl
 inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/registers.tcl) \
-	$(wildcard flow/$(1)/scan.tcl) flow/common/supplies.tcl flow/common/spares.tcl
+	$(wildcard flow/$(1)/scan.tcl flow/$(1)/place.tcl flow/$(1)/slice_outputs.tcl) flow/common/supplies.tcl flow/common/spares.tcl
 inputs_place = build/$(1)/globalplace.key
 inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl) \
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))

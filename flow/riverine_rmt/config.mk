@@ -54,7 +54,9 @@ export M7_STRAP_PITCH = 10.8
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+# slice outputs whose loads lie this far (um) get a buffer beside the pin
+export SLICE_OUTPUT_REACH = 20
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 
@@ -86,10 +88,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # eco
-# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route;
-# none runs when the routed level has no miss. The top's first sign-off, without a round, read hold
-# -18.4 ps at FF, 21 slew misses and a scan output 53.5 ps over its budget (record Top sign-off 1).
-export ECO_ROUNDS = 1
+# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
+# the whole top (77 minutes at 12 threads); none runs when the routed level has no miss. None at the
+# top yet: its first sign-off, without a round, read hold -18.4 ps at FF, 21 slew misses and a scan
+# output 53.5 ps over its budget (record Top sign-off 1), which a round is for.
+export ECO_ROUNDS = 0
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

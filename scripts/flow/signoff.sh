@@ -34,16 +34,26 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 build/signoff_all/$level.out | grep -q '^SIGNOFF PASS'
 }
 
-# the slice to GDS and its views, then its sign-off beside the top's flow
+# the slice to GDS and its views, then its sign-off beside the top's flow; a level whose flow stops
+# is not judged, since its database would be an older one
 step rmt_slice-flow make build/rmt_slice/final.odb build/rmt_slice/views/rmt_slice.lef
-step rmt_slice verdict rmt_slice "$side_cores" > build/signoff_all/rmt_slice.step 2>&1 &
-slice_pid=$!
+slice_pid=""
+if [[ $failed != *rmt_slice-flow* ]]; then
+    step rmt_slice verdict rmt_slice "$side_cores" > build/signoff_all/rmt_slice.step 2>&1 &
+    slice_pid=$!
+fi
 
 # the top to GDS, then its sign-off
-step riverine_rmt-flow make build/riverine_rmt/final.odb
-wait $slice_pid || true
-cat build/signoff_all/rmt_slice.step
-grep -q "^signoff: PASS rmt_slice " build/signoff_all/rmt_slice.step || failed="$failed rmt_slice"
+[[ $failed == *rmt_slice-flow* ]] || step riverine_rmt-flow make build/riverine_rmt/final.odb
+if [ -n "$slice_pid" ]; then
+    wait $slice_pid || true
+    cat build/signoff_all/rmt_slice.step
+    grep -q "^signoff: PASS rmt_slice " build/signoff_all/rmt_slice.step || failed="$failed rmt_slice"
+fi
+if [[ $failed == *-flow* ]]; then
+    echo "signoff: failed:$failed after $(((SECONDS - start) / 60)) min"
+    exit 1
+fi
 step riverine_rmt verdict riverine_rmt "$cores"
 
 # the project's own scripts on the routed levels
