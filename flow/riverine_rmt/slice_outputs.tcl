@@ -4,7 +4,7 @@
 # clock gates by 48.7 ps. Each such output therefore gets a buffer beside its pin, which takes
 # the net's loads.
 set block [ord::get_db_block]
-set master BUFx4_ASAP7_75t_L
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
 foreach slice [$block getInsts] {
     if {![[$slice getMaster] isBlock]} {
@@ -28,12 +28,20 @@ foreach slice [$block getInsts] {
         if {$reach < $::env(SLICE_OUTPUT_REACH) * [$block getDefUnits]} {
             continue
         }
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
-        set name "[$slice getName]_[[$iterm getMTerm] getName]"
-        set name [string map {[ _ ] _} $name]
-        insert_buffer -buffer_cell $master -net [$net getName] -location [list $x $y] \
-            -buffer_name "${name}_buffer" -net_name "${name}_wire"
+        # by odb, since insert_buffer stops on the placer's parasitics state here (EST-0104)
+        set name [string map {[ _ ] {}} "[$slice getName]_[[$iterm getMTerm] getName]"]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block "${name}_wire"]
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+                $other disconnect
+                $other connect $wire
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $wire
         incr count
     }
 }
