@@ -57,7 +57,7 @@ Plan review
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (``signoff/riverine_rmt.power.toml``), reads 33.0% on VDD against its 2.0% (record Top sign-off 1), open.
+     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (``signoff/riverine_rmt.power.toml``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor

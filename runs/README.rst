@@ -256,3 +256,33 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Flat timing 1: both routed levels across the hierarchy
+   * - top route 3, first build
+     - top
+     - placement, clock tree, global route on the routed slice's views; stopped at the 30 ps gate
+     - -48.7 (global route)
+     - -273.8
+     - -9.1
+     - 0
+     - -
+     - -
+     - Top route 3: the top rebuilt on the routed slice
+   * - top route 3
+     - top
+     - slice-output buffers, global route, detailed route (12 threads), final, GDS
+     - +0.9 (global route), -61.5 (final report)
+     - -1,296.9 (final report)
+     - -0.7 (global route)
+     - 0
+     - 0 router
+     - 4,377
+     - Top route 3: the top rebuilt on the routed slice
+   * - top sign-off 2
+     - top
+     - whole sign-off run in ``make signoff``
+     - -61.5
+     - 1.30 ns over 62 endpoints (sign-off)
+     - -28.6
+     - 0
+     - 0 router, 0 deck (294 windows), LVS clean
+     - 4,377
+     - Top sign-off 2: the top rebuilt on the routed slice
