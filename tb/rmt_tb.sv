@@ -649,7 +649,7 @@ module rmt_tb;
   endtask
 
   // write ordering at the idle-slot edge: every table kind on every slice, in single and then
-  // in consecutive idle slots
+  // in consecutive idle slots, and then the masked bypass bit by bit
 
   task automatic test_bypass();
     logic [191:0] probe [SLICES];
@@ -699,6 +699,25 @@ module rmt_tb;
       end while (writing);
       wait_settled();
     end
+
+    // masked value writes one key bit away from the probe, back in single idle slots
+    for (int k = 0; k < SLICES; k++) begin
+      set_periodic(k, 2 * k, 1);
+      step[k] = 0;
+    end
+    do begin
+      writing = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (bench.bypass_bit_write(k, step[k], probe[k])) begin
+          step[k]++;
+          writing = 1;
+        end
+      end
+      while (bench.ahb_queue.size() > 4) begin
+        @(negedge hclk);
+      end
+    end while (writing);
+    wait_settled();
     wait_cycles(40);
   endtask
 

@@ -675,6 +675,36 @@ package rmt_tb_pkg;
       return 1;
     endfunction
 
+    // masked bypass bit by bit: slice k takes entries k and k + 8 in turn. Each holds the probe's
+    // key under a random mask, then every value one key bit away from it, under that mask and
+    // then under its inverse, so the probe in the bypass cycle must miss where the mask bit is set.
+    // The entry is left invalid, because a lower entry that hits would hide the next one's result.
+    function bit bypass_bit_write(int k, int step, logic [191:0] probe);
+      localparam int STEPS = 125;
+      logic [59:0] key;
+      int entry;
+      int s;
+      key = mac_key(probe);
+      entry = k + SLICES * (step / STEPS);
+      s = step % STEPS;
+      if (entry >= MASKED_ENTRIES) begin
+        return 0;
+      end
+      if (s == 0) begin
+        masked_mask[k][entry] = 60'(rng.next());
+      end
+
+      case (s)
+        0: write_table(k, 7, masked_index(entry, 0), {4'd0, key});
+        1: write_table(k, 7, masked_index(entry, 1), {4'd0, masked_mask[k][entry]});
+        2: write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, rng.chance(50), 1));
+        63: write_table(k, 7, masked_index(entry, 1), {4'd0, ~masked_mask[k][entry]});
+        STEPS - 1: write_table(k, 7, masked_index(entry, 2), masked_control(10'd4, 0, 0));
+        default: write_table(k, 7, masked_index(entry, 0), {4'd0, key ^ (60'd1 << ((s < 63) ? s - 3 : s - 64))});
+      endcase
+      return 1;
+    endfunction
+
     function logic [191:0] header_for_key(logic [59:0] key, int port);
       return header_of(port, 1, int'(key[59:48]), 0, key[47:0]);
     endfunction
