@@ -113,6 +113,9 @@ R1 holds no header, initialization has finished, and the slice has not executed 
 A write drives the SRAM pins in cycle t, so the SRAM writes at the edge that ends it, and a masked word loads at the same edge.
 The header in S2 during t compares against the written data through the bypass. ``cmd_ack`` is registered and high in cycle t+1.
 A read addresses the SRAM in cycle t, its data is registered in t+1, and ``rsp_valid`` is high in t+2.
+A read of the masked entries selects the addressed word in cycle t by the command's registered index and registers it
+beside the entries at the edge that ends t, as an SRAM registers its read data, so that every table's word enters the
+read-data chain from a register in t+1.
 
 After reset an address counter owns the six 256x64 SRAMs and the 64x28 SRAM for 256 cycles and writes zeros at every index.
 A header in S1 while the counter runs cannot read the SRAMs, so it is marked with the ``init`` exception and has no lookup and no event.
@@ -232,7 +235,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Clock gates use the wrapper ``rmt_clock_gate`` around the ASAP7 ICG cell, with ``scan_en`` as the test enable.
-The header pipeline stages are gated by valid, the masked-entry words by their write, the command buffer storage and the response register by their load.
+The header pipeline stages are gated by valid, the masked-entry words by their write, the masked entries' read register by its read, the command buffer storage and the response register by their load.
 
 Before the clock tree, every gate that drives more than 20 registers, or registers spread over more than 24 um of width plus height, is cloned,
 with its registers split by location into groups within both limits.

@@ -20,7 +20,7 @@ module rmt_command (
   output wire [7:0]  command_write,
   output reg  [7:0]  cmd_index_q,
   output reg  [63:0] cmd_data_q,
-  output reg  [5:0]  read_index_q,
+  output wire        masked_read,
   output wire        init_active,
   output reg  [7:0]  init_index,
   output reg         init_done,
@@ -102,8 +102,11 @@ module rmt_command (
 
   always @(posedge core_clk) begin
     read_target_q <= cmd_target_q;
-    read_index_q <= cmd_index_q[5:0];
   end
+
+  // a read of the masked entries executes: the table registers the addressed word at the edge
+  // that ends the cycle, as an sram registers its read data
+  assign masked_read = execute & cmd_read_q & target_decode[7];
 
   // read data, gated per table and collected west to east in the order of the macro pairs,
   // so that one 64-bit bus runs along the band instead of every way meeting at one mux.

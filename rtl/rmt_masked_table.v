@@ -9,8 +9,8 @@ module rmt_masked_table #(
   input  wire [5:0]                   command_index,
   input  wire [59:0]                  command_data,
   input  wire [59:0]                  r2_key,
-  input  wire [5:0]                   read_index,
-  output reg  [63:0]                  read_data,
+  input  wire                         read_capture,
+  output wire [63:0]                  read_data,
   output wire                         r3_hit,
   output reg  [3:0]                   r3_index,
   output wire                         r3_override,
@@ -94,21 +94,41 @@ module rmt_masked_table #(
   assign r3_hit      = |r3_entry_hit;
   assign r3_override = |(first & entry_override);
 
-  // command read, absent entries and word 3 read as zero
-  integer k;
+  // command read, absent entries and word 3 read as zero. the word is selected by the index of
+  // the executing read and registered at the edge that ends its cycle, as the srams register
+  // theirs, so that the response register's path starts from a register beside the entries
+  // rather than from the index register across the slice.
+  reg [59:0] read_word;
+  integer    k;
 
   always @* begin
-    read_data = 64'd0;
+    read_word = 60'd0;
     for (k = 0; k < MASKED_ENTRIES; k = k + 1) begin
-      if (read_index[3:0] == k[3:0]) begin
-        case (read_index[5:4])
-          2'd0: read_data = {4'd0, entry_value[k*60 +: 60]};
-          2'd1: read_data = {4'd0, entry_mask[k*60 +: 60]};
-          2'd2: read_data = {52'd0, entry_valid[k], entry_override[k], entry_vrf[k*10 +: 10]};
-          default: read_data = 64'd0;
+      if (command_index[3:0] == k[3:0]) begin
+        case (command_index[5:4])
+          2'd0: read_word = entry_value[k*60 +: 60];
+          2'd1: read_word = entry_mask[k*60 +: 60];
+          2'd2: read_word = {48'd0, entry_valid[k], entry_override[k], entry_vrf[k*10 +: 10]};
+          default: read_word = 60'd0;
         endcase
       end
     end
   end
+
+  wire       read_clk;
+  reg [59:0] read_q;
+
+  rmt_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_q <= read_word;
+  end
+
+  assign read_data = {4'd0, read_q};
 
 endmodule

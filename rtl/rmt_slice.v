@@ -164,7 +164,7 @@ module rmt_slice #(
   wire [7:0]  command_write;
   wire [7:0]  cmd_index_q;
   wire [63:0] cmd_data_q;
-  wire [5:0]  read_index_q;
+  wire        masked_read;
   wire        init_active;
   wire [7:0]  init_index;
   wire [63:0] subif_read_data0;
@@ -198,7 +198,7 @@ module rmt_slice #(
     .command_write     (command_write),
     .cmd_index_q       (cmd_index_q),
     .cmd_data_q        (cmd_data_q),
-    .read_index_q      (read_index_q),
+    .masked_read       (masked_read),
     .init_active       (init_active),
     .init_index        (init_index),
     .init_done         (init_done),
@@ -428,7 +428,7 @@ module rmt_slice #(
     .command_index  (cmd_index_q[5:0]),
     .command_data   (cmd_data_q[59:0]),
     .r2_key         (r2_mac_key),
-    .read_index     (read_index_q),
+    .read_capture   (masked_read),
     .read_data      (masked_read_data),
     .r3_hit         (r3_masked_hit),
     .r3_index       (r3_masked_index),
