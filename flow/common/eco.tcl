@@ -71,8 +71,16 @@ proc electrical_misses {} {
 set electrical [electrical_misses]
 puts "eco before: $electrical slew and load misses"
 
+# a level's own clock settings on the extracted wires, which count as misses too
+set clock_misses 0
+if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
+    source $::env(ECO_SRAM_CLOCK_TCL)
+    set launch [::sram_clock::launch_pins]
+    set clock_misses [::sram_clock::report before $launch]
+}
+
 # At most ECO_ROUNDS rounds: each costs a detailed route of the changed nets.
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || $clock_misses > 0)} {incr round} {
 
     # cells and connections before repair
     remove_fillers
@@ -86,6 +94,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
             continue
         }
         dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+
+    # clocks first, so that the repair sees them
+    if {$clock_misses > 0} {
+        puts "eco round $round: [::sram_clock::tune $launch] SRAM clocks changed"
     }
 
     # repair
@@ -190,6 +203,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     extract_timing
     lassign [report_figures "after round $round"] setup_wns hold_wns
     puts "eco after round $round: [electrical_misses] slew and load misses"
+    if {$clock_misses > 0} {
+        set clock_misses [::sram_clock::report "after round $round" $launch]
+    }
 }
 
 write_db $::env(RESULTS_DIR)/5_eco.odb

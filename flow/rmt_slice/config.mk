@@ -81,6 +81,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
 # the changed nets; none runs when the routed level has no miss.
 export ECO_ROUNDS = 1
+export ECO_SRAM_CLOCK_TCL = $(BLOCK_DIR)/sram_clock.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
