@@ -1,0 +1,69 @@
+Slice SRAM clock leads
+======================
+
+Cause
+-----
+
+The tree step hangs each SRAM clock pin on the tap that puts it 25 ps (fast corner) ahead of the mean of the registers
+that launch into the SRAM, timed on estimated wires. On the routed slice of Slice sign-off 2 the leads were 28.7 to
+60.6 ps (``make sram-hold``), outside the 20 to 30 ps of the plan for six of seven macros. At the tree step the same
+registers' mean arrival read 143 to 149 ps (FF) and after extraction 172 to 178 ps, while the SRAM clocks, which tap
+the trunk beside their own buffers, moved by -6 to +16 ps.
+
+Change
+------
+
+The timing ECO stage now measures each lead on the extracted parasitics, as ``make sram-hold`` does, and counts a lead
+outside 25 +/- 5 ps as a miss, so that a round runs. In the round, before the repair of setup and hold, up to three
+BUFx2 delay buffers go between the SRAM's clock buffer and its clock pin, beside the clock buffer, and the count and
+the clock buffer's size (BUFx2, BUFx4, BUFx6f, BUFx16f) are kept that bring the lead nearest 25 ps. The round's hold
+repair then sees the later clocks. The script is ``flow/rmt_slice/sram_clock.tcl``, named by ``ECO_SRAM_CLOCK_TCL``.
+
+Trial without routing
+---------------------
+
+The tuning ran alone on the routed slice of Slice sign-off 2 with its sign-off extraction (both corners), in a scratch
+session, without legalization or routing. The ECO stage's own measure on the same database, with ECO_ROUNDS = 0,
+reproduced the leads of ``make sram-hold`` exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead before (ps)
+     - Choice
+     - Lead after, estimated (ps)
+   * - default table
+     - 56.0
+     - BUFx16f, 1 delay buffer
+     - 26.2
+   * - router-MAC way 0
+     - 33.5
+     - BUFx2, none
+     - 33.9
+   * - router-MAC way 1
+     - 33.1
+     - BUFx2, none
+     - 33.7
+   * - subinterface way 0
+     - 26.5
+     - unchanged
+     - 26.4
+   * - subinterface way 1
+     - 51.2
+     - BUFx2, 2 delay buffers
+     - 28.0
+   * - subinterface way 2
+     - 55.1
+     - BUFx2, 1 delay buffer
+     - 28.8
+   * - subinterface way 3
+     - 52.7
+     - BUFx2, 1 delay buffer
+     - 26.9
+
+The trial measured the leads from the middle of the early and late arrivals; the stage now uses the late arrival, as
+``make sram-hold`` does, which reads about 4 ps more. The two router-MAC ways stay outside the window because the
+smallest step is one delay buffer (about 15 ps), and the estimate of the rewired clock net differed from the value
+seen while choosing by about 5 ps. The stage has not yet run in a whole ECO round with routing, so no lead after
+routing exists for it.
