@@ -65,5 +65,14 @@ reproduced the leads of ``make sram-hold`` exactly.
 The trial measured the leads from the middle of the early and late arrivals; the stage now uses the late arrival, as
 ``make sram-hold`` does, which reads about 4 ps more. The two router-MAC ways stay outside the window because the
 smallest step is one delay buffer (about 15 ps), and the estimate of the rewired clock net differed from the value
-seen while choosing by about 5 ps. The stage has not yet run in a whole ECO round with routing, so no lead after
-routing exists for it.
+seen while choosing by about 5 ps.
+
+First round in the flow
+-----------------------
+
+On the slice with the registered read word (record Slice read register), routed with the committed flow, the stage
+measured leads of 49.5, 40.2, 40.0, 33.0, 2.7, 38.5 and 46.6 ps and chose new settings for six SRAMs (estimates 22.4
+to 28.9 ps; the subinterface way 1 clock, 2.7 ps, has no faster setting). The round then stopped in ``repair_design``
+with EST-0104 (inconsistent parasitics state) after the changes made by odb. Opening the incremental global route
+ahead of the changes, and estimating the parasitics again with the extraction read over them, both left the same
+stop. The tuning is therefore switched off in the slice's configuration, and R5's lead range stays open.
