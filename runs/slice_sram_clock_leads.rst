@@ -73,6 +73,14 @@ First round in the flow
 On the slice with the registered read word (record Slice read register), routed with the committed flow, the stage
 measured leads of 49.5, 40.2, 40.0, 33.0, 2.7, 38.5 and 46.6 ps and chose new settings for six SRAMs (estimates 22.4
 to 28.9 ps; the subinterface way 1 clock, 2.7 ps, has no faster setting). The round then stopped in ``repair_design``
-with EST-0104 (inconsistent parasitics state) after the changes made by odb. Opening the incremental global route
-ahead of the changes, and estimating the parasitics again with the extraction read over them, both left the same
-stop. The tuning is therefore switched off in the slice's configuration, and R5's lead range stays open.
+with EST-0104 (inconsistent parasitics state) after the changes made by odb. Three variants, each run on a copy of
+the routed slice up to the end of the repair, stopped the same way:
+
+- the incremental global route opened ahead of the changes
+- the parasitics estimated again after the changes, with the extraction read over them
+- the trials run in a session of their own, and only the chosen cells built by odb in the ECO session (no cell or net
+  removed there), with the choices 24.1 to 28.9 ps on the estimate
+
+So the stop follows any change by odb in a session whose parasitics are already set, not the trial cells. The tuning
+is switched off in the slice's configuration, and R5's lead range stays open. Building the chosen cells before the
+ECO session sets its parasitics, and counting them as added cells of the round, is the next form to try.
