@@ -89,5 +89,37 @@ holds constant.
      - 363
      - 216
 
-The slice with the new RTL has not been routed or signed off yet, so the sign-off records of the slice and of the top
-still describe the RTL before this change.
+Routing, timing ECO and timing sign-off
+---------------------------------------
+
+The same build went on through detailed routing, the timing ECO stage and the final stage (``make rmt_slice-final``,
+8 threads, at low priority beside the top's flow; the ECO stage's first attempt stopped in the SRAM clock tuning of
+record Slice SRAM clock leads, which is now switched off). The ECO round added 204 cells (hold and slew) and routed
+with no violation. ``signoff run signoff/rmt_slice.toml --only slack,clocks,electrical -j 2`` on the result passed
+every timing item; the check ``slack`` failed only because the pending row of the old setup miss had nothing left to
+cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice sign-off 2 (old RTL)
+     - New RTL, timing-only run
+   * - setup at SS (func)
+     - -56.4 ps, read index to response register
+     - +68.8 ps, ``in_valid`` to an S1 clock-gate clone
+   * - hold at FF
+     - +6.9 ps
+     - +6.1 ps
+   * - skew at the port registers (SS)
+     - 24.7 ps
+     - 23.5 ps
+   * - clock-pin slew at typical
+     - 53.3 ps
+     - 42.8 ps
+   * - ECO stage, extracted, before and after its round
+     - -75.1 / -56.4 ps setup, -8.1 / +6.9 ps hold
+     - +26.3 / +18.4 ps setup, -4.0 / +6.1 ps hold
+
+That run left out every other check, so this slice is not signed off: its whole ``signoff run`` and the top's rebuild
+on its views come next. The sign-off records of the slice and of the top still describe the RTL before this change.
