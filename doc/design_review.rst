@@ -42,7 +42,7 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing)
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads) chose settings 24 to 29 ps off the estimate but stops the round's repair with EST-0104, so it is switched off and the range stays open
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious
@@ -52,7 +52,7 @@ Plan review
      - A spare grid of 35 um cannot land in all three 14 um pin channels, leaving points over 40 um from a spare.
      - serious
      - Clusters placed by region, one in each pin channel.
-     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on the placed slice (3.94%, worst point 21.5 um from a spare flop), on the routed slice (3.45%, 21.6 um, record Slice sign-off 2), in a trial on the placed top (3.92%, 20.6 um), and on the routed top (3.49%, 20.7 um, record Top sign-off 1).
+     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on the placed slice (3.94%, worst point 21.5 um from a spare flop), on the routed slice (3.45%, 21.6 um, record Slice sign-off 2), in a trial on the placed top (3.92%, 20.6 um), and on the routed top (3.49%, 20.7 um, record Top sign-off 1; 3.47%, 20.7 um, record Top sign-off 2).
    * - R8
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
@@ -87,7 +87,7 @@ Plan review
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session.
-     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels (record Flat timing 1) it reads setup -51.7 ps and hold -53.7 ps at SS in func, against -53.5 and +7.7 in the top's own run: open.
+     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2): open.
 
 Second review cases
 -------------------

@@ -286,3 +286,43 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck (294 windows), LVS clean
      - 4,377
      - Top sign-off 2: the top rebuilt on the routed slice
+   * - slice with the registered read word
+     - slice
+     - global route, detailed route, timing ECO, final (8 threads); timing-only sign-off run
+     - +9.3 (global route), +68.8 (sign-off timing)
+     - 0
+     - +6.1
+     - 0
+     - 0 router
+     - -
+     - Slice read register: an RTL change after the freeze
+   * - SRAM clock leads in the ECO
+     - slice
+     - lead setting on the extracted wires, no routing; in-flow round stopped with EST-0104
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Slice SRAM clock leads
+   * - flat timing 2
+     - both
+     - flat timing of the final netlists and SPEF across the hierarchy, in ``make signoff``
+     - -53.9
+     - -5,502.9
+     - -57.4 (SS), -44.5 (FF)
+     - -
+     - -
+     - -
+     - Flat timing 2: the rebuilt top across the hierarchy
+   * - make signoff 1
+     - both
+     - the top's flow, both sign-off runs, own scripts and flat timing in one command (280 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Make signoff 1
