@@ -326,3 +326,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Make signoff 1
+   * - slice sign-off 3
+     - slice
+     - whole sign-off run on the slice with the registered read word
+     - +68.8
+     - 0
+     - +6.1
+     - 0
+     - 0 router, 0 deck (36 windows)
+     - 3,288
+     - Slice sign-off 3: the slice with the registered read word

@@ -18,15 +18,15 @@ riverine_rmt,wire_length_um,355322
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
-rmt_slice,cell_area_um2,3276.67
-rmt_slice,core_area_um2,13946.4
-rmt_slice,die_area_um2,14667.4
+rmt_slice,cell_area_um2,3287.56
+rmt_slice,core_area_um2,13887.7
+rmt_slice,die_area_um2,14606.2
 rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
-rmt_slice,hold_slack_ns,0.00694
+rmt_slice,hold_slack_ns,0.006092
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,53.7963
-rmt_slice,setup_slack_ns,-0.056405
-rmt_slice,synth_cells,15427
-rmt_slice,timed_endpoints,18464
-rmt_slice,wire_length_um,287247
+rmt_slice,power_mw,53.8081
+rmt_slice,setup_slack_ns,0.068773
+rmt_slice,synth_cells,15179
+rmt_slice,timed_endpoints,18664
+rmt_slice,wire_length_um,272153
