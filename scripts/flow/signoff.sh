@@ -64,6 +64,8 @@ step xprop make xprop
 step flat-timing make flat-timing
 step flat-timing-fails make flat-timing-fails
 step flat-timing-fails-annotation make flat-timing-fails-annotation
+step flat-ir make flat-ir
+step flat-ir-fails make flat-ir-fails
 
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]

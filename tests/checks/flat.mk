@@ -38,3 +38,27 @@ flat-timing-fails-annotation:
 		$(call orfs,rmt_slice) run RUN_SCRIPT=$(CURDIR)/scripts/checks/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing_annotation \
 		NUM_CORES=4,build/checks/cases/flat_annotation/flat_timing.log)
 	grep -q '^FLAT FAIL: .*drivers have no parasitics' build/checks/cases/flat_annotation/flat_timing.log
+
+# static drop of the top with the slices laid out flat in it, from both levels' sign-off power
+FLAT_IR_TOP ?= build/riverine_rmt/final.odb
+FLAT_IR_SLICE ?= build/rmt_slice/final.odb
+FLAT_IR_TOP_POWER ?= build/signoff/riverine_rmt/power/instances.tsv
+FLAT_IR_SLICE_POWER ?= build/signoff/rmt_slice/power/instances.tsv
+FLAT_IR_SOURCES ?= signoff/riverine_rmt.power.toml
+flat_ir = FLAT_IR_TOP=$(abspath $(FLAT_IR_TOP)) FLAT_IR_SLICE=$(abspath $(FLAT_IR_SLICE)) \
+	FLAT_IR_SLICE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef' \
+	FLAT_IR_TOP_POWER=$(abspath $(FLAT_IR_TOP_POWER)) FLAT_IR_SLICE_POWER=$(abspath $(FLAT_IR_SLICE_POWER)) \
+	FLAT_IR_SLICE_LIMITS=signoff/rmt_slice.limits.toml FLAT_IR_SOURCES=$(FLAT_IR_SOURCES)
+
+.PHONY: flat-ir flat-ir-fails
+flat-ir:
+	$(call checks_run,$(flat_ir) FLAT_IR_DIR=$(abspath build/checks/flat_ir) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/checks/flat_ir.tcl,build/checks/flat_ir/flat_ir.log)
+	grep -q '^FLAT IR PASS' build/checks/flat_ir/flat_ir.log
+
+# The same check must fail when one slice's M6 straps lose their vias to the top's M7 straps.
+flat-ir-fails:
+	$(call checks_fail,$(flat_ir) FLAT_IR_NETS=VDD FLAT_IR_DIR=$(abspath build/checks/cases/flat_ir) \
+		FLAT_IR_CASE=$(CURDIR)/tests/cases/checks_flat_ir_slice_unjoined.tcl \
+		openroad -no_init -no_splash -threads 1 -exit scripts/checks/flat_ir.tcl,build/checks/cases/flat_ir/flat_ir.log)
+	grep -q '^FLAT IR FAIL: .*analysis of VDD stopped' build/checks/cases/flat_ir/flat_ir.log
