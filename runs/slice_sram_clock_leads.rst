@@ -84,3 +84,75 @@ the routed slice up to the end of the repair, stopped the same way:
 So the stop follows any change by odb in a session whose parasitics are already set, not the trial cells. The tuning
 is switched off in the slice's configuration, and R5's lead range stays open. Building the chosen cells before the
 ECO session sets its parasitics, and counting them as added cells of the round, is the next form to try.
+
+Chosen in a session of their own, built before the parasitics
+-------------------------------------------------------------
+
+The ECO stage now extracts the routed slice first and runs the trials in a session of their own on that extraction
+(``::sram_clock::plan``). The ECO session builds the chosen cells (``::sram_clock::apply``) before it sets any
+parasitics, estimates from the placement rather than the global route (whose missing routes for the new nets stopped
+the repair with RSZ-0074 in a first try), and reads the extraction from before the change (RCX writes a net whose pins
+miss its wires with an empty connection list, which stopped the next read of the SPEF in a second try). The first round
+then counts the new cells and the rewired nets as its own changes, touches those nets again after the incremental
+global route begins so that it routes them, places and routes them with its repair.
+
+Trial: the stage on the routed slice of Slice sign-off 4 in a separate checkout at 3 threads, not the pinned 8, so the
+layout differs from what the committed flow builds. No EST-0104, and the round routed with no violation.
+
+.. code-block:: text
+
+   eco before: setup WNS 26.9 ps TNS 0.0 ps (slow), hold WNS -14.3 ps TNS -23.7 ps (fast)
+   eco round 1: 6 SRAM clocks changed
+   eco round 1: 214 cells added, 6 resized, 0 removed
+   eco round 1: 0 routing violations
+   eco after round 1: setup WNS 18.5 ps TNS 0.0 ps (slow), hold WNS 5.5 ps TNS 0.0 ps (fast)
+   eco after round 1: 0 slew and load misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead on the routed slice (ps)
+     - Choice
+     - Estimate (ps)
+     - After the round, extracted (ps)
+   * - default table
+     - 49.5
+     - BUFx2, none
+     - 28.9
+     - 26.4
+   * - router-MAC way 0
+     - 40.2
+     - BUFx6f, 1 delay buffer
+     - 24.4
+     - 29.0
+   * - router-MAC way 1
+     - 40.0
+     - BUFx6f, 1 delay buffer
+     - 22.4
+     - 28.4
+   * - subinterface way 0
+     - 33.0
+     - BUFx6f, 1 delay buffer
+     - 23.5
+     - 19.1
+   * - subinterface way 1
+     - 2.7
+     - unchanged (no setting is earlier)
+     - 3.4
+     - -4.5
+   * - subinterface way 2
+     - 38.5
+     - BUFx16f, 1 delay buffer
+     - 24.5
+     - 22.6
+   * - subinterface way 3
+     - 46.6
+     - BUFx2, 2 delay buffers
+     - 26.7
+     - 26.9
+
+Five of the seven leads lie within 20 to 30 ps after the round. Subinterface way 0 is 0.9 ps short. Subinterface way 1
+needs its clock earlier, not later: its SRAM clock arrives with its launching registers, and the tuning can only add
+delay. The round's hold repair added 143 hold buffers at 185 endpoints. The tuning is switched on in the slice's
+configuration, so the next build of the slice runs it at the pinned thread count; R5 stays open for the two SRAMs.

@@ -26,12 +26,16 @@ puts $script {extract_parasitics -ext_model_file $::env(RCX_RULES)}
 puts $script {write_spef $::env(ECO_EXTRACT_SPEF)}
 close $script
 
-proc extract_timing {} {
+proc extract_spef {} {
     set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/5_eco_extract.odb
     set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco.spef
     write_db $::env(ECO_EXTRACT_ODB)
     exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/eco_extract.tcl \
         >@ stdout 2>@ stderr
+}
+
+proc extract_timing {} {
+    extract_spef
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
     }
@@ -47,10 +51,57 @@ proc report_figures {label} {
     return [list $setup_wns $hold_wns]
 }
 
+# cells and connections, before a round's changes
+proc snapshot {} {
+    set block [ord::get_db_block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+    return [list $masters $connections]
+}
+
+# A level's own clock settings are chosen on the extracted routed level in a session of their
+# own and built here before any parasitics are set, and the first round then places and routes
+# them with its own changes.
+set tuned 0
+set before_round {}
+if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
+    source $::env(ECO_SRAM_CLOCK_TCL)
+    extract_spef
+    set choices [::sram_clock::plan $::env(ECO_EXTRACT_SPEF)]
+    if {[llength $choices] > 0} {
+        remove_fillers
+        set before_round [snapshot]
+        set tuned [::sram_clock::apply $choices]
+    }
+}
+
 # The resizer estimates the nets that it changes from the global route, so that source is set
-# before the extracted parasitics are read over it.
-estimate_parasitics -global_routing
-extract_timing
+# before the extracted parasitics are read over it. The nets of clock settings built above have
+# no global route yet, and the resizer stops on them (RSZ-0074), so it then estimates from the
+# placement.
+if {$tuned > 0} {
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
+}
+if {$tuned > 0} {
+    # The built cells have no wires, and RCX writes a net whose pins miss its wires with no
+    # connection, so the extraction from before they were built is read.
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
+    }
+} else {
+    extract_timing
+}
 lassign [report_figures "before"] setup_wns hold_wns
 
 set setup_margin 5
@@ -74,32 +125,25 @@ puts "eco before: $electrical slew and load misses"
 # a level's own clock settings on the extracted wires, which count as misses too
 set clock_misses 0
 if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
-    source $::env(ECO_SRAM_CLOCK_TCL)
     set launch [::sram_clock::launch_pins]
     set clock_misses [::sram_clock::report before $launch]
 }
 
 # At most ECO_ROUNDS rounds: each costs a detailed route of the changed nets.
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || $clock_misses > 0)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || $tuned > 0)} {incr round} {
 
-    # cells and connections before repair
+    # cells and connections before repair, or before the clock settings built above
     remove_fillers
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+    set before_round_nets {}
+    if {[llength $before_round] > 0} {
+        lassign $before_round masters connections
+        set before_round {}
+        set before_round_nets 1
+        puts "eco round $round: $tuned SRAM clocks changed"
+    } else {
+        lassign [snapshot] masters connections
     }
-    set connections {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    }
-
-    # clocks first, so that the repair sees them
-    if {$clock_misses > 0} {
-        puts "eco round $round: [::sram_clock::tune $launch] SRAM clocks changed"
-    }
+    set tuned 0
 
     # repair
     repair_design_helper
@@ -136,6 +180,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
         }
     }
     global_route -start_incremental
+    # nets that changed before the incremental route began are touched again, so that it routes them
+    if {$round == 1 && [llength $before_round_nets] > 0} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set name [$net getName]
+            set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+            if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+                set iterm [lindex [$net getITerms] 0]
+                if {$iterm ne ""} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+        }
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -203,7 +264,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     extract_timing
     lassign [report_figures "after round $round"] setup_wns hold_wns
     puts "eco after round $round: [electrical_misses] slew and load misses"
-    if {$clock_misses > 0} {
+    if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
         set clock_misses [::sram_clock::report "after round $round" $launch]
     }
 }

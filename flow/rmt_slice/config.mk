@@ -81,8 +81,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
 # the changed nets; none runs when the routed level has no miss.
 export ECO_ROUNDS = 1
-# The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off: after its changes
-# by odb the round's repair_design stops with EST-0104 (record Slice SRAM clock leads).
+# SRAM clock leads, set on the extracted wires
+export ECO_SRAM_CLOCK_TCL = $(BLOCK_DIR)/sram_clock.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

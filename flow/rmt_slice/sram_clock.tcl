@@ -7,6 +7,7 @@
 namespace eval sram_clock {
     variable lead 25.0
     variable window 5.0
+    variable choices {}
 }
 
 if {[info commands ::clock_arrival::at_vertex] eq ""} {
@@ -153,9 +154,73 @@ proc ::sram_clock::tune {launch} {
         $buffer swapMaster $size
         if {$count > 0 || $size ne $original} {
             incr changed
+            lappend ::sram_clock::choices [list $name $count [$size getName]]
         }
         puts [format "sram clock: %s by %s and %d delay buffers, lead %.1f ps (was %.1f ps)" $name [$size getName] \
             $count $value $current]
     }
     return $changed
+}
+
+# The trials change the database, and a session whose parasitics are set then stops the repair
+# (EST-0104). So the choice is made in a session of its own on the extracted routed level, and
+# the ECO session builds it before it sets any parasitics.
+proc ::sram_clock::plan {spef} {
+    set script $::env(OBJECTS_DIR)/eco_sram_clock.tcl
+    set file [open $script w]
+    puts $file {source $::env(SCRIPTS_DIR)/load.tcl}
+    puts $file {load_design 5_route.odb 5_route.sdc}
+    puts $file {set_propagated_clock [all_clocks]}
+    puts $file {foreach corner {slow fast} { read_spef -corner $corner $::env(SRAM_CLOCK_SPEF) }}
+    puts $file {source $::env(ECO_SRAM_CLOCK_TCL)}
+    puts $file {set launch [::sram_clock::launch_pins]}
+    puts $file {::sram_clock::report plan $launch}
+    puts $file {::sram_clock::tune $launch}
+    puts $file {set out [open $::env(SRAM_CLOCK_CHOICES) w]}
+    puts $file {puts $out $::sram_clock::choices}
+    puts $file {close $out}
+    close $file
+    set ::env(SRAM_CLOCK_SPEF) $spef
+    set ::env(SRAM_CLOCK_CHOICES) $::env(OBJECTS_DIR)/eco_sram_clock.choices
+    file delete $::env(SRAM_CLOCK_CHOICES)
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+    set file [open $::env(SRAM_CLOCK_CHOICES)]
+    set choices [read $file]
+    close $file
+    return $choices
+}
+
+# delay buffers and clock buffer size of each choice, {name count master}
+proc ::sram_clock::apply {choices} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+    foreach choice $choices {
+        lassign $choice name count size
+        set inst [$block findInst $name]
+        set pin [$inst findITerm clk]
+        set buffer [$block findInst "$name.clock_buffer"]
+        if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne [$pin getNet]} {
+            error "sram clock: $name has no clock buffer of its own"
+        }
+        $buffer swapMaster [$db findMaster $size]
+        set step [$delay_master getWidth]
+        set direction [expr {[lindex [$buffer getLocation] 0] < [[$inst getBBox] xMin] ? -1 : 1}]
+        lassign [$buffer getLocation] x y
+        set driven [$pin getNet]
+        $pin disconnect
+        for {set index 1} {$index <= $count} {incr index} {
+            set delay [odb::dbInst_create $block $delay_master "$name.clock_delay_$index"]
+            $delay setLocation [expr {$x + $direction * $index * $step}] $y
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "$name.clock_delay_$index"]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect $driven
+            [$delay findITerm Y] connect $net
+            set driven $net
+        }
+        $pin connect $driven
+        puts "sram clock: $name built with $size and $count delay buffers"
+    }
+    return [llength $choices]
 }
