@@ -383,6 +383,94 @@ foreach slice $slices {
         [llength [lindex [dict get $partners $name] 0]] [lindex [dict get $partners $name] 1]]
 }
 
+# The last flop of each core_clk chain drives a scan output, so it is a port register, and its
+# leaf decides the skew at the port registers. Stitching ends each chain by location alone, and the
+# top's first sign-offs found that end 66 ps later than the port registers' mean, on a counter's
+# leaf. Among the last flops of the chain, the one whose latency is closest to the tree's mean is
+# moved to the end.
+proc chain_flop {iterm} {
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return ""
+    }
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "QN"} {
+        return ""
+    }
+    return $inst
+}
+
+proc move_chain_end {port latencies mean reach} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst scan_out_buffer_$port]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 931 "clock: no scan_out_buffer_$port"
+    }
+    set last [chain_flop [[[$buffer findITerm A] getNet] getFirstOutput]]
+    if {$last eq ""} {
+        utl::warn FLW 932 "clock: chain $port does not end on a scan flop, left as it is"
+        return
+    }
+
+    # the tail of the chain, last flop first, as far as flops follow each other directly
+    set tail [list $last]
+    while {[llength $tail] < $reach} {
+        set previous [chain_flop [[[[lindex $tail end] findITerm SI] getNet] getFirstOutput]]
+        if {$previous eq ""} {
+            break
+        }
+        lappend tail $previous
+    }
+
+    set best $last
+    set best_error 1e9
+    foreach flop $tail {
+        set name [$flop getName]
+        if {[string match {*.stage1$_DFF*} $name] || ![dict exists $latencies $name]} {
+            continue
+        }
+        set error [worst_error [dict get $latencies $name] $mean]
+        if {$error < $best_error} {
+            set best $flop
+            set best_error $error
+        }
+    }
+    set last_error [expr {[dict exists $latencies [$last getName]] ? [worst_error [dict get $latencies [$last getName]] $mean] : 1e9}]
+    if {$best eq $last || $last_error - $best_error < 5.0} {
+        utl::report [format "clock: chain %d ends on %s, %.1f ps from the mean" $port [$last getName] $last_error]
+        return
+    }
+
+    # take the flop out of the chain and put it at the end
+    set into [[$best findITerm SI] getNet]
+    set out [[$best findITerm QN] getNet]
+    set next [lindex $tail [expr {[lsearch -exact $tail $best] - 1}]]
+    if {[[$next findITerm SI] getNet] ne $out} {
+        utl::error FLW 933 "clock: [$next getName] does not follow [$best getName] in chain $port"
+    }
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $into
+    set end_net [[$buffer findITerm A] getNet]
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $end_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $out
+    $buffer setLocation {*}[$best getLocation]
+    utl::report [format "clock: chain %d now ends on %s, %.1f ps from the mean, in place of %s at %.1f ps" \
+        $port [$best getName] $best_error [$last getName] $last_error]
+}
+
+set latencies [register_latencies]
+set flops {}
+foreach name [dict keys $latencies] {
+    if {[string match SDFH* [[[$block findInst $name] getMaster] getName]]} {
+        lappend flops $name
+    }
+}
+set tree_mean [mean_latency $latencies $flops]
+foreach port {48 49 50 51} {
+    move_chain_end $port $latencies $tree_mean 64
+}
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before the repair that the flow would otherwise run on the ideal clock.
 read_sdc $::env(FLOW_SDC)
