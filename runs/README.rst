@@ -336,3 +336,63 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck (36 windows)
      - 3,288
      - Slice sign-off 3: the slice with the registered read word
+   * - slice sign-off 4
+     - slice
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +68.8
+     - 0
+     - +6.1
+     - 0
+     - 0 router, 0 deck (36 windows)
+     - 3,288
+     - Slice sign-off 4: first pass
+   * - top sign-off 3
+     - top
+     - the top rebuilt on the signed-off slice, whole sign-off run twice on the same database
+     - -47.4
+     - -450.5
+     - -14.4
+     - 0
+     - 0 router, 0 deck (294 windows)
+     - 4,369
+     - Top sign-off 3: the top on the signed-off slice
+   * - flat timing 3
+     - both
+     - flat timing of the final netlists and SPEF across the hierarchy, in ``make signoff``
+     - -40.9
+     - -268.6
+     - -15.1 (SS), -17.7 (FF)
+     - -
+     - -
+     - -
+     - Flat timing 3: the top on the signed-off slice
+   * - make signoff 2
+     - both
+     - the slice's views, the top's flow, both sign-off runs, own scripts and flat timing in one command (216 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Make signoff 2
+   * - flat IR 1
+     - both
+     - static drop of the top with the slices laid out flat, and what-if grids
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Flat IR 1: the top's static drop with the slices laid out flat
+   * - slice SRAM clock leads, trial 2
+     - slice
+     - the ECO stage with the leads chosen in a session of their own, at 3 threads in a separate checkout
+     - +18.5 (flow)
+     - 0
+     - +5.5 (flow)
+     - -
+     - 0 router
+     - -
+     - Slice SRAM clock leads
