@@ -83,8 +83,9 @@ the top also routes its signals to the far slices, so it is to be judged at the 
 more M6 over its 64x28 macro as well. Neither fits this build, whose top was already placed. The lumped analysis of
 the sign-off run will read higher than the flat one on any grid, because it draws each slice at one column of points.
 
-The check is seen to fail on a bad input: with the V6 vias over u_slice0 removed
-(``tests/cases/checks_flat_ir_slice_unjoined.tcl``), the analysis stops with PSM-0069 and the check fails.
+``make flat-ir`` on the build of Make signoff 2 gave the same figures as above. The check is seen to fail on a bad
+input: with the V6 vias over u_slice0 removed (``tests/cases/checks_flat_ir_slice_unjoined.tcl``, ``make
+flat-ir-fails``), the analysis stops with PSM-0069 and the check fails.
 
 .. code-block:: text
 
