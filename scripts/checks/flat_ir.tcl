@@ -32,7 +32,7 @@ set total_pct [env_or FLAT_IR_TOTAL_PCT 3.0]
 set out_dir $::env(FLAT_IR_DIR)
 file mkdir $out_dir
 
-# --- the top, with the SRAMs' masters beside its cells
+# the top, with the SRAMs' masters beside its cells
 read_db $::env(FLAT_IR_TOP)
 foreach lef [env_or FLAT_IR_SLICE_LEFS {}] {
     read_lef $lef
@@ -42,7 +42,7 @@ set tech [ord::get_db_tech]
 set top [ord::get_db_block]
 set dbu [$top getDbUnitsPerMicron]
 
-# --- the slice, in a database of its own
+# the slice, in a database of its own
 set slice_db [odb::dbDatabase_create]
 odb::read_db $slice_db $::env(FLAT_IR_SLICE)
 set slice [[$slice_db getChip] getBlock]
@@ -89,7 +89,7 @@ proc via_copy {via orient} {
     return $copy
 }
 
-# --- each slice laid out flat in the top
+# each slice laid out flat in the top
 set slice_insts {}
 foreach inst [$top getInsts] {
     if {[[$inst getMaster] getName] eq [$slice getName]} { lappend slice_insts $inst }
@@ -167,7 +167,7 @@ if {[info exists ::env(FLAT_IR_CASE)]} {
     source $::env(FLAT_IR_CASE)
 }
 
-# --- power per instance
+# power per instance
 proc read_power {path prefixes} {
     set power [dict create]
     set f [open $path]
@@ -239,7 +239,7 @@ puts [format "flat ir: power on %d instances, %.1f mW in all, %.1f mW in the sli
     $assigned [expr {$total * 1e3}] [expr {$slice_total * 1e3}]]
 if {$slice_total <= 0.0} { fail "the slices' cells draw no power" }
 
-# --- feed points: the nets' pins become wires, and each point a pin of the size of its strap's width
+# feed points: the nets' pins become wires, and each point a pin of the size of its strap's width
 proc read_sources {path net_name} {
     set points {}
     set f [open $path]
