@@ -239,7 +239,7 @@ puts [format "flat ir: power on %d instances, %.1f mW in all, %.1f mW in the sli
     $assigned [expr {$total * 1e3}] [expr {$slice_total * 1e3}]]
 if {$slice_total <= 0.0} { fail "the slices' cells draw no power" }
 
-# feed points: the nets' pins become wires, and each point a pin of the size of its strap's width
+# feed points: the nets' pins become wires, and each point a pin of the layer's minimum width on its strap
 proc read_sources {path net_name} {
     set points {}
     set f [open $path]
