@@ -42,7 +42,7 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads), now chosen in a session of its own and built before the stage sets its parasitics, routed clean in a trial at 3 threads with five of seven leads within 20 to 30 ps (26.4 to 29.0 and 22.6 ps); subinterface way 0 reads 19.1 ps and way 1 -4.5 ps, which only an earlier clock can mend. It is switched on for the next build of the slice, and the range stays open for the two macros
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads), now chosen in a session of its own and built before the stage sets its parasitics, routed clean in a trial at 3 threads with five of seven leads within 20 to 30 ps (26.4 to 29.0 and 22.6 ps); subinterface way 0 reads 19.1 ps and way 1 -4.5 ps, which only an earlier clock can mend. The slice so built left 96 nets without wires (record Slice sign-off 5), so the tuning is switched off again and the range stays open
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious

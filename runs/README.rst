@@ -396,3 +396,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router
      - -
      - Slice SRAM clock leads
+   * - slice sign-off 5
+     - slice
+     - the ECO stage with the SRAM clock tuning at 8 threads, then a whole sign-off run; 96 nets without wires
+     - +69.6
+     - 0
+     - +5.5
+     - 0
+     - 0 router, 96 open nets, 0 deck
+     - 3,288
+     - Slice sign-off 5: the SRAM clock tuning leaves nets unrouted

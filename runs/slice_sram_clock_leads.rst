@@ -93,11 +93,12 @@ The ECO stage now extracts the routed slice first and runs the trials in a sessi
 parasitics, estimates from the placement rather than the global route (whose missing routes for the new nets stopped
 the repair with RSZ-0074 in a first try), and reads the extraction from before the change (RCX writes a net whose pins
 miss its wires with an empty connection list, which stopped the next read of the SPEF in a second try). The first round
-then counts the new cells and the rewired nets as its own changes, touches those nets again after the incremental
-global route begins so that it routes them, places and routes them with its repair.
+then counts the new cells and the rewired nets as its own changes and touches those nets again after the incremental
+global route begins, so that it routes them (which it did not, record Slice sign-off 5).
 
-Trial: the stage on the routed slice of Slice sign-off 4 in a separate checkout at 3 threads, not the pinned 8, so the
-layout differs from what the committed flow builds. No EST-0104, and the round routed with no violation.
+Trial: the stage on the routed slice of Slice sign-off 4 in a separate checkout at 3 threads. No EST-0104, and the
+round routed with no violation. The committed flow then ran the same stage and the final stage at the pinned 8 threads
+(``make rmt_slice-final``, 46 minutes) and printed the same figures, below.
 
 .. code-block:: text
 
@@ -155,4 +156,5 @@ layout differs from what the committed flow builds. No EST-0104, and the round r
 Five of the seven leads lie within 20 to 30 ps after the round. Subinterface way 0 is 0.9 ps short. Subinterface way 1
 needs its clock earlier, not later: its SRAM clock arrives with its launching registers, and the tuning can only add
 delay. The round's hold repair added 143 hold buffers at 185 endpoints. The tuning is switched on in the slice's
-configuration, so the next build of the slice runs it at the pinned thread count; R5 stays open for the two SRAMs.
+configuration for one build; R5 stays open for the two SRAMs. The slice so built left 96 nets without wires (record
+Slice sign-off 5), so the tuning is switched off again until its cells and the round's repair get global routes.

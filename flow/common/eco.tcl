@@ -250,6 +250,21 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     }
     set violations [drt::detailed_route_num_drvs]
     puts "eco round $round: $violations routing violations"
+
+    # A net without guides is left unrouted with no violation, so every signal net must have wires.
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+        error "eco round $round: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
+    }
     if {$violations > 0} {
         write_db $::env(RESULTS_DIR)/5_eco-failed.odb
         error "eco round $round: $violations routing violations remain, see 5_eco_drc.rpt"

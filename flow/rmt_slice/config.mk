@@ -81,8 +81,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
 # the changed nets; none runs when the routed level has no miss.
 export ECO_ROUNDS = 1
-# SRAM clock leads, set on the extracted wires
-export ECO_SRAM_CLOCK_TCL = $(BLOCK_DIR)/sram_clock.tcl
+# The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off. Built ahead of the
+# parasitics, its cells and the round's repair cells got no global route, and 96 nets stayed without
+# wires with no routing violation (record Slice sign-off 5).
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
