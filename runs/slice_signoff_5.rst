@@ -20,6 +20,8 @@ Setup (+69.6 ps at SS), hold, port skew (24.7 ps), static drop (0.941%), DRC on 
 the leads (five of seven within 20 to 30 ps, record Slice SRAM clock leads) were met, but on an incomplete layout.
 
 Changes: the tuning is switched off again in the slice's configuration, so the committed flow takes the ECO stage's
-path of Slice sign-off 4 again (not rebuilt in this session). The ECO stage now stops when any signal net of two or more pins has no wires after its
+path of Slice sign-off 4 again. ``make rmt_slice-final`` at commit a7b57d3 (39 minutes) rebuilt the slice so: its
+round read setup +18.4 ps and hold +6.1 ps with 0 routing violations, as for Slice sign-off 4, passed the new check
+for nets without wires, and left none; no sign-off run was made on it in this session. The ECO stage now stops when any signal net of two or more pins has no wires after its
 detailed route; the same test reads 96 such nets on this slice and none on the slice of Slice sign-off 2 or on the top
 of Top sign-off 3. The build folder holds this slice until the next build.
