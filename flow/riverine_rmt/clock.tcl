@@ -131,7 +131,9 @@ foreach slice $slices {
     dict set partners $name [list $clocked $ports]
 }
 
-# a clock buffer at x y (um), its input on net and its output on a new net
+# A clock buffer at x y (um), its input on net and its output on a new net. The net must not
+# take the buffer's name: a SPEF node of such a net reads as a pin of the buffer, and the ECO
+# stage's timing then lost the parasitics of every trunk and pad net (record Top ECO parasitics).
 proc clock_buffer {master name net x y} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -139,7 +141,7 @@ proc clock_buffer {master name net x y} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $inst

@@ -50,7 +50,8 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.300
 export M6_STRAP_OFFSET = 0.513
-export M7_STRAP_PITCH = 10.8
+export M7_STRAP_PITCH = 2.7
+export SLICE_ODB = $(PROJECT_DIR)/build/rmt_slice/final.odb
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -72,7 +73,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0
+# Repair after the tree and after global route works to 30 ps of setup. The top of record Top
+# sign-off 3, repaired to +0.3 ps at global route, read -47.4 ps at SS in sign-off on a slice output
+# that crosses the strip to a counter.
+export SETUP_SLACK_MARGIN = 30
 # Hold is repaired without margin. With 15 ps the repair after the tree stopped at its buffer limit
 # (RSZ-0060, 6,611 buffers), most of them on scan hops between registers of different leaves.
 export HOLD_SLACK_MARGIN = 0
@@ -89,10 +93,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # eco
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the whole top (77 minutes at 12 threads); none runs when the routed level has no miss. None at the
-# top yet: its first sign-off, without a round, read hold -18.4 ps at FF, 21 slew misses and a scan
-# output 53.5 ps over its budget (record Top sign-off 1), which a round is for.
-export ECO_ROUNDS = 0
+# the whole top (77 minutes at 12 threads); none runs when the routed level has no miss. Without a
+# round the top of record Top sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
+export ECO_ROUNDS = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
