@@ -406,3 +406,23 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 96 open nets, 0 deck
      - 3,288
      - Slice sign-off 5: the SRAM clock tuning leaves nets unrouted
+   * - flat IR 2
+     - both
+     - what-if M7 grids on the top of Top sign-off 3 with the slices laid out flat
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Flat IR 2: the top's next grid
+   * - top ECO parasitics
+     - top
+     - a timing report on the routed top of Top sign-off 3 with its ECO stage's parasitics
+     - -10.0 (ECO stage), -47.4 (sign-off)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top ECO parasitics
