@@ -279,7 +279,10 @@ utl::report "clock: slice insertion [dict map {corner ps} $insertion {format %.1
 
 # Where the trunk cannot reach a slice pin early enough, the top's own tree is delayed at its root
 # by a chain of buffers until every pin can be reached at both corners. Padding then brings each
-# pin to its target. The chain's length is taken from the delay of its first buffer.
+# pin to its target. The chain's length is taken from what its second buffer adds. The first also
+# takes over the port's long wire and adds little: a length taken from it gave 21 buffers on the
+# top of Make signoff 2, which left the slice pins 213 ps ahead of their targets at SS before
+# padding, and 129 buffers on a later placement.
 set margin 5.0
 set loads {}
 foreach iterm [$root getITerms] {
@@ -304,17 +307,32 @@ proc delay_root {count} {
         $iterm disconnect
         $iterm connect $net
     }
+
+    # buffers beyond the chain's end, left from a longer trial
+    set stage [expr {$count + 1}]
+    while {[set delay [$block findInst core_clk_delay$stage]] ne "NULL"} {
+        set output [output_net $delay]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr stage
+    }
 }
 set stages 0
 if {[tcl::mathfunc::max {*}[dict values $late]] > -$margin} {
-    delay_root 1
-    set arrivals [slice_arrivals $slices]
-    set targets [slice_targets $partners $insertion]
-    set first [lateness $arrivals $targets]
+    set trials {}
+    foreach count {1 2} {
+        delay_root $count
+        set arrivals [slice_arrivals $slices]
+        set targets [slice_targets $partners $insertion]
+        dict set trials $count [lateness $arrivals $targets]
+    }
     set stages 1
-    dict for {corner ps} $first {
-        set step [expr {[dict get $late $corner] - $ps}]
-        set stages [expr {max($stages, int(ceil(([dict get $late $corner] + $margin) / $step)))}]
+    dict for {corner ps} [dict get $trials 1] {
+        set step [expr {$ps - [dict get $trials 2 $corner]}]
+        if {$step <= 0} {
+            utl::error FLW 934 "clock: a second root buffer did not delay the registers ($corner, [format %.1f $step] ps)"
+        }
+        set stages [expr {max($stages, 1 + int(ceil(($ps + $margin) / $step)))}]
     }
     delay_root $stages
     set arrivals [slice_arrivals $slices]
