@@ -158,3 +158,27 @@ needs its clock earlier, not later: its SRAM clock arrives with its launching re
 delay. The round's hold repair added 143 hold buffers at 185 endpoints. The tuning is switched on in the slice's
 configuration for one build; R5 stays open for the two SRAMs. The slice so built left 96 nets without wires (record
 Slice sign-off 5), so the tuning is switched off again until its cells and the round's repair get global routes.
+
+Trial 3: the level routed globally again after the tuning
+---------------------------------------------------------
+
+Runs: the ECO stage on a copy of the routed slice of Slice sign-off 4, 3 threads, in a separate checkout, in two
+forms. Each built the same six settings as trial 2 and legalized them (at most 0.3 um of movement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+   * - incremental global route around the built cells
+     - the round's slew repair stopped at once: ``RSZ-0074 Failed to build tree from global routes for pin
+       'wire7961/Y' and net 'net7960' ... found route to 1 pins, expected 9``
+   * - a global route of the whole slice after the built cells
+     - the global router routed 21 um in all, since it leaves every net that already has wires alone, and the repair
+       stopped with the same RSZ-0074
+
+Neither form gives the untouched nets a global route that the repair can read, so the tuning cannot be built inside
+the ECO session this way. The next form to try sets the leads in the global route stage, after its repair and before
+detailed routing, from the global route's parasitics. The SRAM clocks and their launching registers sit on the same
+trunk, so the routing shift seen in Slice sign-off 2 (about 30 ps on the registers' leaves) has to be measured there
+first. The tuning stays off, and R5 stays open.
