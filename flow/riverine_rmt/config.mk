@@ -51,7 +51,6 @@ export STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.300
 export M6_STRAP_OFFSET = 0.513
 export M7_STRAP_PITCH = 2.7
-export SLICE_ODB = $(PROJECT_DIR)/build/rmt_slice/final.odb
 
 # placement
 export PLACE_DENSITY = 0.60
