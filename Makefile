@@ -56,8 +56,7 @@ inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wi
 inputs_place = build/$(1)/globalplace.key
 inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl) \
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
-inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl \
-	flow/$(1)/global_route.tcl)
+inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
 inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl $(wildcard flow/$(1)/sram_clock.tcl)
 inputs_final = build/$(1)/eco.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl

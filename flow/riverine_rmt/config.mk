@@ -81,7 +81,6 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 0
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 # Detailed routing starts from a global route within 30 ps of timing. At 20 ps the gate stopped the
 # top of record Top clock tree and global route 1 (setup -28.0 ps on the slices' header inputs,
