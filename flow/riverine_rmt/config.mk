@@ -50,7 +50,7 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.300
 export M6_STRAP_OFFSET = 0.513
-export M7_STRAP_PITCH = 3.6
+export M7_STRAP_PITCH = 10.8
 
 # placement
 export PLACE_DENSITY = 0.60
