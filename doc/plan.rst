@@ -354,9 +354,8 @@ Power and static drop
 The 3% static drop of the requirements is shared between the levels, because their drops add: 1.0% inside the slice and 2.0% at the top.
 Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The slice is fed over its M6 pins.
 The chip's M8 straps run east to west at a pitch of 40 um for each rail, so the top is fed at every point where one of its M7 straps crosses them, 40 um apart along each strap.
-The top's M7 straps are 0.544 um wide, the widest that the technology allows, with one pair of rails every 2.7 um.
-Over the column of the slices' 64x28 macros, from one pitch west of them to one pitch east, the pairs stand at their closest pitch of 1.6 um, because each of those macros draws about 4 mW from a 15 x 6 um corner of its slice.
-About half of M7 then carries the supply, and the top's signals to the far slices run between the pairs.
+The top's M7 straps are 0.544 um wide, the widest that the technology allows, with one pair of rails every 10.8 um.
+Closer pairs lower the drop but take the M7 tracks on which the top's signals reach the far slices, and with pairs every 2.7 um or 3.6 um the top's global route either kept overflow or lengthened those signals beyond repair.
 
 Spare cells
 ~~~~~~~~~~~

@@ -426,3 +426,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Top ECO parasitics
+   * - top route 4
+     - top
+     - global route with M7 every 2.7 um (with and without a closer band) and every 3.6 um; none routed in detail
+     - -55.8 (3.6 um, during repair)
+     - -
+     - -
+     - 764 gcells (2.7 um), 0 (3.6 um)
+     - -
+     - -
+     - Top route 4: closer M7 straps against the top's vertical wires

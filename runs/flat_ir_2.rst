@@ -44,9 +44,7 @@ straps at the closest pitch of a pair (1.6 um, two 0.544 um straps with 0.256 um
    flat ir: VSS worst drop in the slices' cells 17.01 mV (2.430%) at u_slice0/u_default_table.u_sram.u_macro at (113.7730, 472.9920)
    flat ir: VSS worst drop in the top's cells 12.50 mV (1.786%) at spare_band8_6_flop_0 at (211.8150, 480.0600)
 
-The top's grid script now lays M7 every 2.7 um and, from one pitch west to one pitch east of the 64x28 macro that it
-finds in the routed slice's database, at the closest pitch (101.4 to 123.8 um on the present floorplan, which covers
-the macro's 106.5 to 121.1 um more evenly than the band above). About half of M7 then carries the supply. The
-slices' pins lie on their west and east edges and at about ten per 10 um along the top-facing edge, so the band
-takes few of the top's vertical routes. The grid is judged at the top's global route, and the built top is measured
-by ``make flat-ir`` after its final stage.
+The top's grid script was then changed to lay M7 every 2.7 um and, from one pitch west to one pitch east of the 64x28
+macro found in the routed slice's database, at the closest pitch (101.4 to 123.8 um). Neither that grid nor 2.7 um
+or 3.6 um alone could be routed with the top's timing (record Top route 4), so the top stays at 10.8 um for now, and
+these figures remain estimates for a later grid.
