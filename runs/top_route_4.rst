@@ -2,8 +2,8 @@ Top route 4: closer M7 straps against the top's vertical wires
 ==============================================================
 
 Runs: the top's flow from its floorplan to global route (``make riverine_rmt-grt``, 12 threads) at commits b0fe486,
-db0c5ea and 3d34595, and at 3 threads in a second checkout for the 3.6 um grid, each on the slice of Slice sign-off 4
-(ECO and final stages rebuilt at commit a7b57d3). None went on to detailed routing.
+db0c5ea and 3d34595, and at 3 threads in a second checkout (commit db0c5ea with the pitch changed) for the 3.6 um and 5.4 um grids, each on the slice of Slice sign-off 4
+(ECO and final stages rebuilt at commit a7b57d3). None of the closer grids went on to detailed routing.
 
 The flat analysis of Flat IR 1 and Flat IR 2 asked for M7 straps three to four times closer than one pair every
 10.8 um. Over the slices M7 is also the only layer on which the top's wires reach slices 0 to 2 and 5 to 7, so each
@@ -42,6 +42,12 @@ grid was judged at the global route.
      - -
      - -
      - no overflow
+   * - every 5.4 um (3 threads)
+     - 2,250
+     - 90
+     - -
+     - -
+     - no overflow
    * - every 10.8 um (Top sign-off 3)
      - -
      - -
@@ -66,7 +72,13 @@ stood at -85.8 ps against its 30 ps margin (-55.8 ps of slack) after 230 iterati
    M7              864382        175814           20.34%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 500645 um
 
-The top is built on with one pair every 10.8 um for now. The static drop is then left to the slice's grid around its
+At 5.4 um the wires were 430,685 um long, the
+read response paths 194 ps short of setup before the repair after global route, and -26.7 ps after it (-56.7 ps
+against its margin), within the gate but with little room. The flat estimate for that grid is 4.50% in the slices'
+cells (Flat IR 1), so no M7 pitch that the top's wires leave room for meets the 3% budget by itself.
+
+The top is built on with one pair every 10.8 um for now. On that grid, rebuilt at commit d7ffc39 at 12 threads, the
+global route had no overflow and the flow's gate read +26.7 ps of setup and +0.1 ps of hold. The static drop is then left to the slice's grid around its
 64x28 macro, where the flat analysis puts the worst place at every pitch, and to a top grid that leaves the columns of
 the top's wires to the far slices free.
 
