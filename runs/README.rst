@@ -436,3 +436,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Top route 4: closer M7 straps against the top's vertical wires
+   * - slice sign-off 6
+     - slice
+     - a whole sign-off run of the slice rebuilt with the SRAM clock tuning off
+     - +68.8
+     - 0
+     - +6.1
+     - 0
+     - 0 router, 0 deck
+     - 3,288
+     - Slice sign-off 6: the slice rebuilt with the SRAM clock tuning off

@@ -18,15 +18,15 @@ riverine_rmt,wire_length_um,355388
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
-rmt_slice,cell_area_um2,3288.21
+rmt_slice,cell_area_um2,3287.56
 rmt_slice,core_area_um2,13887.7
 rmt_slice,die_area_um2,14606.2
 rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
-rmt_slice,hold_slack_ns,0.005541
+rmt_slice,hold_slack_ns,0.006092
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,53.8095
-rmt_slice,setup_slack_ns,0.069612
+rmt_slice,power_mw,53.8081
+rmt_slice,setup_slack_ns,0.068773
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18664
-rmt_slice,wire_length_um,271169
+rmt_slice,wire_length_um,272153
