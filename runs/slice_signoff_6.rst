@@ -15,4 +15,5 @@ and final stages were rebuilt at commit a7b57d3 with the SRAM clock tuning off, 
 Every figure equals that of Slice sign-off 4 within 1 ps and 0.01 mW (setup +68.8 ps at SS, hold +6.1 ps at FF,
 port-register skew 23.5 ps, clock-pin slew 42.8 ps, static drop 0.938% and 0.891%, mutants 30 of 30 and 20 of 20,
 coverage 100% and 100%, 15,179 synthesized cells, 3,287.6 um2). This is the slice under the top of this session's
-builds. The own floorplan check was not run again on it; its routed utilization is that of Slice sign-off 4 (55.1%).
+builds. The own floorplan check on it (``make check-floorplan FLOORPLAN_STAGE=final CHECK_ROUTED=1``) still fails on
+the routed utilization, 55.1% against 53% to 55%.
