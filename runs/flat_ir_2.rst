@@ -48,3 +48,36 @@ The top's grid script was then changed to lay M7 every 2.7 um and, from one pitc
 macro found in the routed slice's database, at the closest pitch (101.4 to 123.8 um). Neither that grid nor 2.7 um
 or 3.6 um alone could be routed with the top's timing (record Top route 4), so the top stays at 10.8 um for now, and
 these figures remain estimates for a later grid.
+
+The SRAMs at the specification's power
+--------------------------------------
+
+The sign-off configuration adds its ``macro_mw`` (3.5 mW for each 256x64 macro, 1.0 mW for the 64x28 macro) to each
+macro's own power from its view (2.98 mW for either), so a slice draws 53.8 mW, 42.9 mW of it in its SRAMs. The
+specification takes the macros at 3.5 mW and 1.0 mW, which gives 22.0 mW of SRAM power and about 32.9 mW a slice. The
+runs below take the slice's instance power of Slice sign-off 4 with the SRAMs' own rows set to zero, so each SRAM
+draws the specification's figure alone; the grid rows are as above, on the top of Top sign-off 3.
+
+.. list-table:: worst drop in percent of 0.7 V, SRAMs at 3.5 mW and 1.0 mW
+   :header-rows: 1
+
+   * - M7 straps of each rail
+     - Net
+     - Slices' cells (limit 3.0)
+     - Top's cells (limit 2.0)
+   * - every 10.8 um (as built)
+     - VDD
+     - 4.35
+     - 2.30
+   * - every 5.4 um
+     - VDD
+     - 2.73
+     - 1.49
+   * - every 5.4 um
+     - VSS
+     - 2.55
+     - 1.69
+
+At the specification's SRAM power a grid with one pair every 5.4 um meets both budgets, and the top routes on it
+(record Top route 4, setup -26.7 ps after the repair at global route). The sign-off runs and ``make flat-ir`` keep the
+configured power, so the difference stands in ``signoff/pending`` as ``locked_macro_power``.
