@@ -446,3 +446,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck
      - 3,288
      - Slice sign-off 6: the slice rebuilt with the SRAM clock tuning off
+   * - slice cell growth
+     - slice
+     - floorplan to global route with the cell growth at 1.43, at 3 threads in a separate checkout
+     - +21.5 (against 25 ps margin)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - Slice cell growth: the outline for 54% routed
