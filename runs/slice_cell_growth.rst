@@ -33,4 +33,5 @@ utilization read 55.1% (53% to 55% allowed). With 1.43 the core is 287.23 by 49.
      - +21.5 ps
 
 At the growth measured from Slice sign-off 4 the routed slice would read about 53.9%. The change goes into the
-slice's configuration with the next rebuild of both levels, since it moves every slice pin and so the top's floorplan.
+slice's configuration with the next rebuild of both levels, since it changes the slice's outline and so the top's
+floorplan.
