@@ -456,3 +456,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Slice cell growth: the outline for 54% routed
+   * - top sign-off 4
+     - top
+     - the top rebuilt with the clock fixes and one timing ECO round, then a whole sign-off run
+     - +21.6
+     - 0
+     - -3.9
+     - 0
+     - 0 router, 0 deck
+     - 4,364
+     - Top sign-off 4: the top with its first timing ECO round

@@ -2,19 +2,19 @@ name,figure,value
 riverine_rmt,bench_headers_per_cycle,7.5
 riverine_rmt,bench_latency_cycles,7
 riverine_rmt,bench_latency_spread_cycles,0
-riverine_rmt,cell_area_um2,4369.03
+riverine_rmt,cell_area_um2,4363.81
 riverine_rmt,core_area_um2,141134
 riverine_rmt,die_area_um2,141972
 riverine_rmt,excepted_endpoints,3016
 riverine_rmt,exceptions,14
-riverine_rmt,hold_slack_ns,-0.014448
+riverine_rmt,hold_slack_ns,-0.003913
 riverine_rmt,max_delays_ns,0.943
 riverine_rmt,period_ns,0.943
-riverine_rmt,power_mw,441.765
-riverine_rmt,setup_slack_ns,-0.047403
+riverine_rmt,power_mw,441.459
+riverine_rmt,setup_slack_ns,0.021589
 riverine_rmt,synth_cells,19767
 riverine_rmt,timed_endpoints,31544
-riverine_rmt,wire_length_um,355388
+riverine_rmt,wire_length_um,355859
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
