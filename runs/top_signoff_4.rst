@@ -80,3 +80,27 @@ Causes of the remaining misses:
 - Slew: ``scan_out_buffer_50`` drives a scan output port 14.6 ps over the limit. The flow also counted one slew miss
   after the round, so its repair left this pin; why was not examined.
 - Static drop: the grid is that of Top sign-off 3 (record Top route 4).
+
+Own scripts on this build
+-------------------------
+
+``make flat-ir`` (12 minutes) reads the same drop as Flat IR 1, since the grid and the slice are the same: 6.654% on
+VDD and 6.048% on VSS in the slices' cells, 4.206% and 4.747% in the top's (FLAT IR FAIL).
+
+``make flat-timing`` (record of the same form as Flat timing 3) fails on hold in func at the fast corner:
+
+.. code-block:: text
+
+   mode   corner    setup WNS  setup TNS   hold WNS   hold TNS  top setup   top hold setup diff  hold diff
+   func   slow           28.5        0.0        0.7        0.0       21.6        0.7        6.9       -0.0
+   func   fast          243.1        0.0      -14.9     -286.4      182.0       -3.9       61.1      -11.0
+   shift  slow          399.5        0.0       18.3        0.0      252.6        0.7      146.9       17.7
+   shift  fast          594.2        0.0        1.4        0.0      494.5       -3.9       99.7        5.3
+   FLAT FAIL: func fast: setup 243.1 ps, hold -14.9 ps
+
+The flat hold misses are at the input registers of ``u_slice2`` (``r1_header[189]`` -14.9 ps, ``u_command.cmd_data_q[43]``
+-9.5 ps), which the top's own run, timing the slice by its Liberty view, does not see; the flat setup at SS is 6.9 ps
+better than the top's own. A hold margin of about 15 ps on the slice inputs in the top's ECO round is the next step.
+The checks' failing cases (``flat-timing-fails``, ``flat-ir-fails``) were not run again on this build.
+
+``make picture-riverine_rmt`` drew ``runs/top_final.png`` from this build.
