@@ -27,7 +27,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # floorplan
 export UTILIZATION = 0.54
-export CELL_GROWTH = 1.36
+# Cell area grows from synthesis to the routed slice by taps, scan, buffering, the clock tree, hold
+# repair, spares and the timing ECO. The slice of Slice sign-off 4 grew by 1.43 (2,350.5 um2 to
+# 3,351 um2), where 1.36 had been planned, and its routed utilization read 55.1%.
+export CELL_GROWTH = 1.43
 export COMMAND_BAND = 7.41
 export DIE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl

@@ -102,7 +102,7 @@ proc ::sram_clock::tune {launch} {
             set delay [odb::dbInst_create $block $delay_master "$name.clock_delay_$count"]
             $delay setLocation [expr {$x + $direction * $count * $step}] $y
             $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "$name.clock_delay_$count"]
+            set net [odb::dbNet_create $block "$name.clock_delay_${count}_net"]
             $net setSigType CLOCK
             [$delay findITerm Y] connect $net
             lappend chain $delay
@@ -213,7 +213,7 @@ proc ::sram_clock::apply {choices} {
             set delay [odb::dbInst_create $block $delay_master "$name.clock_delay_$index"]
             $delay setLocation [expr {$x + $direction * $index * $step}] $y
             $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "$name.clock_delay_$index"]
+            set net [odb::dbNet_create $block "$name.clock_delay_${index}_net"]
             $net setSigType CLOCK
             [$delay findITerm A] connect $driven
             [$delay findITerm Y] connect $net
