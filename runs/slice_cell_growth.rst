@@ -32,6 +32,6 @@ utilization read 55.1% (53% to 55% allowed). With 1.43 the core is 287.23 by 49.
      - +25.5 ps
      - +21.5 ps
 
-At the growth measured from Slice sign-off 4 the routed slice would read about 53.9%. The change goes into the
-slice's configuration with the next rebuild of both levels, since it changes the slice's outline and so the top's
-floorplan.
+At the growth measured from Slice sign-off 4 the routed slice would read about 53.9%. The change is in the
+slice's configuration; the slice of Slice sign-off 6 and the top of Top sign-off 4 were built with 1.36, and it takes
+effect with the next rebuild of both levels, since it changes the slice's outline and so the top's floorplan.
