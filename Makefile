@@ -1,7 +1,7 @@
 NUM_CORES ?= 8
-# Threads of each level's flow, pinned: the detailed router's result depends on the count. The top
-# routes alone, once the slice is done.
-THREADS_rmt_slice = 8
+# Threads of each level's flow, pinned: the detailed router's result depends on the count. The
+# slice's flow runs alone, before the top's; the top's runs beside the slice's sign-off on 3 cores.
+THREADS_rmt_slice = 14
 THREADS_riverine_rmt = 12
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl

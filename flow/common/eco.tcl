@@ -105,6 +105,13 @@ if {$tuned > 0} {
 lassign [report_figures "before"] setup_wns hold_wns
 
 set setup_margin 5
+# Hold is repaired to ECO_HOLD_MARGIN where a level sets it, else to the flow's HOLD_SLACK_MARGIN.
+# The stage's extraction and sign-off's differ by a few ps: the top of record Top sign-off 4, repaired
+# here to 0 ps at FF, read -3.9 ps in sign-off.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -148,7 +155,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     # repair
     repair_design_helper
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
 
     # changed cells
     set changed {}

@@ -495,6 +495,17 @@ foreach port {48 49 50 51} {
 # before the repair that the flow would otherwise run on the ideal clock.
 read_sdc $::env(FLOW_SDC)
 
+# Hold into the slices is repaired with 30 ps more margin than elsewhere, as an uncertainty on the
+# slice clock pins that the stage's constraints carry on to global route and the ECO. The slice's
+# timing view holds each input's hold check as one figure, taken at an ideal clock edge and input
+# slew, and the flat timing of the top of record Top sign-off 4 read u_slice2/in_header[189] at
+# -14.9 ps in func FF where the top's own timing read +10.4 ps: 15 ps later capture inside the slice
+# and a 10 ps earlier launch reference. Pin uncertainty takes the place of the clock's, so setup
+# keeps the clock's 28 ps. On that top 512 of the 2,602 timed slice inputs had less than 30 ps of hold.
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rmt_slice" *] -filter "lib_pin_name == core_clk"]
+set_clock_uncertainty -setup 28 $slice_clock_pins
+set_clock_uncertainty -hold [expr {8 + 30}] $slice_clock_pins
+
 # scan_en is constant in both sign-off modes, so its own transitions are timed in neither. The flow
 # leaves it free only for the hold repair of the shift paths, which start at the flops. Left timed,
 # its paths into the hclk registers held the repair at about -670 ps.

@@ -95,6 +95,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # the whole top (77 minutes at 12 threads); none runs when the routed level has no miss. Without a
 # round the top of record Top sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
 export ECO_ROUNDS = 1
+# The round repairs hold to 5 ps, above the -3.9 ps that sign-off read on the top of record Top
+# sign-off 4 after a round to 0 ps.
+export ECO_HOLD_MARGIN = 5
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

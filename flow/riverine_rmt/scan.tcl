@@ -97,7 +97,10 @@ foreach {clock first chains} {core_clk 48 4 hclk 52 5} {
             set previous [[$flop findITerm QN] getNet]
         }
 
-        # the chain's end drives its port through a buffer, in place of the netlist's constant
+        # The chain's end drives its port through a buffer, in place of the netlist's constant. The
+        # buffer stays at the chain's last flop, up to 230 um from the port on the south edge, and the
+        # BUFx2 there drove scan_out[50] at 334.6 ps of slew, over the 320 ps limit (record Top
+        # sign-off 4), so it is a BUFx4f.
         set output [$block findBTerm "scan_out\[$port\]"]
         set constant [$output getNet]
         $output disconnect
@@ -106,7 +109,7 @@ foreach {clock first chains} {core_clk 48 4 hclk 52 5} {
         $output connect $net
         set last [lindex $members end]
         set vt [lindex [split [[$last getMaster] getName] _] end]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] "scan_out_buffer_$port"]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_$vt] "scan_out_buffer_$port"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $net
         $buffer setLocation {*}[$last getLocation]
