@@ -42,7 +42,7 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads), now chosen in a session of its own and built before the stage sets its parasitics, routed clean in a trial at 3 threads with five of seven leads within 20 to 30 ps (26.4 to 29.0 and 22.6 ps); subinterface way 0 reads 19.1 ps and way 1 -4.5 ps, which only an earlier clock can mend. The slice so built left 96 nets without wires (record Slice sign-off 5), so the tuning is switched off again and the range stays open. Built inside the ECO session with the level routed globally again, the tuning stopped the round's repair (RSZ-0074, record Slice SRAM clock leads, trial 3); the next form sets the leads at the global route stage
+     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads), now chosen in a session of its own and built before the stage sets its parasitics, routed clean in a trial at 3 threads with five of seven leads within 20 to 30 ps (26.4 to 29.0 and 22.6 ps); subinterface way 0 reads 19.1 ps and way 1 -4.5 ps, which only an earlier clock can mend. The slice so built left 96 nets without wires (record Slice sign-off 5), so the tuning is switched off again and the range stays open. Built inside the ECO session with the level routed globally again, the tuning stopped the round's repair (RSZ-0074, record Slice SRAM clock leads, trial 3). After these three attempts the range is missed and stays open in ``signoff/pending`` (row ``sram_clock_leads``); subinterface way 1's clock arrives with its registers' clocks, so only an earlier tap on the clock trunk can give it a lead. The tuning is off, and every SRAM input meets hold at FF
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious
@@ -87,7 +87,7 @@ Plan review
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session.
-     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2): open.
+     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2). On the signed-off slice the reference gap no longer shows, and hold in func reads 3.3 to 6.2 ps worse flat than in the top's own run (record Flat timing 3); on the top rebuilt with one timing ECO round, setup passes flat (+28.5 ps at SS) and hold misses by -14.9 ps at FF at ``u_slice2``'s input registers, 25 ps worse at that pin than the top's own run (record Top sign-off 4). The top's clock tree now gives the slices' clock pins 30 ps more hold margin (``flow/riverine_rmt/clock.tcl``): open until a flat run on that build passes.
 
 Second review cases
 -------------------
