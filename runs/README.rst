@@ -376,6 +376,16 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Make signoff 2
+   * - make signoff 3
+     - both
+     - from a clean checkout: both levels' flows to GDS, both sign-off runs, own scripts, flat timing and flat IR (171 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Make signoff 3
    * - flat IR 1
      - both
      - static drop of the top with the slices laid out flat, and what-if grids

@@ -2,31 +2,31 @@ name,figure,value
 riverine_rmt,bench_headers_per_cycle,7.5
 riverine_rmt,bench_latency_cycles,7
 riverine_rmt,bench_latency_spread_cycles,0
-riverine_rmt,cell_area_um2,4363.81
-riverine_rmt,core_area_um2,141134
-riverine_rmt,die_area_um2,141972
+riverine_rmt,cell_area_um2,4767.51
+riverine_rmt,core_area_um2,144099
+riverine_rmt,die_area_um2,144944
 riverine_rmt,excepted_endpoints,3016
 riverine_rmt,exceptions,14
-riverine_rmt,hold_slack_ns,-0.003913
+riverine_rmt,hold_slack_ns,-0.010588
 riverine_rmt,max_delays_ns,0.943
 riverine_rmt,period_ns,0.943
-riverine_rmt,power_mw,441.459
-riverine_rmt,setup_slack_ns,0.021589
+riverine_rmt,power_mw,441.689
+riverine_rmt,setup_slack_ns,-0.004353
 riverine_rmt,synth_cells,19767
-riverine_rmt,timed_endpoints,31544
-riverine_rmt,wire_length_um,355859
+riverine_rmt,timed_endpoints,31502
+riverine_rmt,wire_length_um,359419
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
-rmt_slice,cell_area_um2,3287.56
-rmt_slice,core_area_um2,13887.7
-rmt_slice,die_area_um2,14606.2
+rmt_slice,cell_area_um2,3249.39
+rmt_slice,core_area_um2,14191.8
+rmt_slice,die_area_um2,14923.6
 rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
-rmt_slice,hold_slack_ns,0.006092
+rmt_slice,hold_slack_ns,0.00861
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,53.8081
-rmt_slice,setup_slack_ns,0.068773
+rmt_slice,power_mw,53.635
+rmt_slice,setup_slack_ns,0.02177
 rmt_slice,synth_cells,15179
-rmt_slice,timed_endpoints,18664
-rmt_slice,wire_length_um,272153
+rmt_slice,timed_endpoints,18638
+rmt_slice,wire_length_um,277563
