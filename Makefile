@@ -83,6 +83,11 @@ build/%/floorplan.odb: build/%/floorplan.key build/%/synth.odb
 	$(call orfs,$*,final) do-floorplan
 	cp $(call results,$*)/2_floorplan.odb $@
 
+# the top's feed points on its M7 straps, for the static drop analysis of its sign-off and of the
+# own flat check, written from the grid of its floorplan
+build/riverine_rmt/power.toml: build/riverine_rmt/floorplan.odb scripts/flow/power_sources.tcl
+	POWER_ODB=$< POWER_TOML=$@ openroad -no_init -no_splash -exit scripts/flow/power_sources.tcl
+
 # global placement with the scan chains stitched
 build/%/globalplace.odb: build/%/globalplace.key build/%/floorplan.odb
 	$(call orfs,$*,final) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -57,7 +57,7 @@ Plan review
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (``signoff/riverine_rmt.power.toml``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), and 10.05% and 9.86% on the top rebuilt on the signed-off slice (record Top sign-off 3; the slice reads 0.938%, Slice sign-off 4). That analysis draws each slice's power at its pins' centres. Laid out flat by the project's own check (record Flat IR 1) the drop is 6.66% on VDD and 6.05% on VSS, mostly in the M7 straps between feed points 40 um apart; about three times their present share of M7 brings it near the 3% budget. Such grids take the M7 tracks of the top's wires to the far slices: at 2.7 um the global route kept overflow, and at 3.6 um and 5.4 um those wires lost 56 ps and 27 ps of setup after repair (record Top route 4). With the SRAMs at the specification's 3.5 mW and 1.0 mW, which the sign-off configuration adds to each macro's own 2.98 mW, one pair every 5.4 um meets both budgets in the flat analysis (2.73% and 1.49% on VDD, record Flat IR 2). Open.
+     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (written from its floorplan by ``scripts/flow/power_sources.tcl``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), and 10.05% and 9.86% on the top rebuilt on the signed-off slice (record Top sign-off 3; the slice reads 0.938%, Slice sign-off 4). That analysis draws each slice's power at its pins' centres. Laid out flat by the project's own check (record Flat IR 1) the drop is 6.66% on VDD and 6.05% on VSS, mostly in the M7 straps between feed points 40 um apart; about three times their present share of M7 brings it near the 3% budget. Such grids take the M7 tracks of the top's wires to the far slices: at 2.7 um the global route kept overflow, and at 3.6 um and 5.4 um those wires lost 56 ps and 27 ps of setup after repair (record Top route 4). With the SRAMs at the specification's 3.5 mW and 1.0 mW, which the sign-off configuration adds to each macro's own 2.98 mW, one pair every 5.4 um meets both budgets in the flat analysis (2.73% and 1.49% on VDD, record Flat IR 2). Open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor

@@ -153,6 +153,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     set tuned 0
 
     # repair
+    # Slew is repaired against a margin where a level sets ECO_SLEW_MARGIN (percent of the limit),
+    # since the repair estimates the nets that it reads from the global route: on the routed slice of
+    # record Make signoff 3 it read 240.0 ps on a scan-enable net where the extraction gave 282.5 ps
+    # at SS and sign-off 339.1 ps at FF, and that net stayed unrepaired.
+    if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+        set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+    }
     repair_design_helper
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -285,7 +292,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     estimate_parasitics -global_routing
     extract_timing
     lassign [report_figures "after round $round"] setup_wns hold_wns
-    puts "eco after round $round: [electrical_misses] slew and load misses"
+    set electrical [electrical_misses]
+    puts "eco after round $round: $electrical slew and load misses"
     if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
         set clock_misses [::sram_clock::report "after round $round" $launch]
     }

@@ -98,6 +98,9 @@ export ECO_ROUNDS = 1
 # The round repairs hold to 5 ps, above the -3.9 ps that sign-off read on the top of record Top
 # sign-off 4 after a round to 0 ps.
 export ECO_HOLD_MARGIN = 5
+# Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
+# top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
+export ECO_SLEW_MARGIN = 35
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

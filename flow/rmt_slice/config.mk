@@ -82,8 +82,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # eco
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the changed nets; none runs when the routed level has no miss.
-export ECO_ROUNDS = 1
+# the changed nets; none runs when the routed level has no miss. The routed slice of record Make
+# signoff 3 still had 24 slew and load misses on its extraction after its one round.
+export ECO_ROUNDS = 2
+# Slew is repaired to 35% under the limit: the repair reads the nets from the global route, 240.0 ps
+# on a scan-enable net that the extraction put at 282.5 ps at SS and sign-off at 339.1 ps at FF
+# (record Make signoff 3), 1.41 times the estimate.
+export ECO_SLEW_MARGIN = 35
 # The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off. Built ahead of the
 # parasitics, its cells and the round's repair cells got no global route, and 96 nets stayed without
 # wires with no routing violation (record Slice sign-off 5).

@@ -44,7 +44,7 @@ if [[ $failed != *rmt_slice-flow* ]]; then
 fi
 
 # the top to GDS, then its sign-off
-[[ $failed == *rmt_slice-flow* ]] || step riverine_rmt-flow make build/riverine_rmt/final.odb
+[[ $failed == *rmt_slice-flow* ]] || step riverine_rmt-flow make build/riverine_rmt/final.odb build/riverine_rmt/power.toml
 if [ -n "$slice_pid" ]; then
     wait $slice_pid || true
     cat build/signoff_all/rmt_slice.step
