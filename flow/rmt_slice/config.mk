@@ -82,9 +82,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # eco
 # Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the changed nets; none runs when the routed level has no miss. The routed slice of record Make
-# signoff 3 still had 24 slew and load misses on its extraction after its one round.
-export ECO_ROUNDS = 2
+# the changed nets; none runs when the routed level has no miss. A second round stops in its repair
+# on EST-0104 (inconsistent parasitics state) after the first round's extraction (first start of record
+# Make signoff 4), so the slice takes one, which with the slew margin below left no slew or load miss
+# on its extraction (setup -28.1 ps and hold +6.4 ps there; sign-off read setup +21.8 ps at SS where
+# the stage read -22.8 ps on the slice of record Make signoff 3).
+export ECO_ROUNDS = 1
 # Slew is repaired to 35% under the limit: the repair reads the nets from the global route, 240.0 ps
 # on a scan-enable net that the extraction put at 282.5 ps at SS and sign-off at 339.1 ps at FF
 # (record Make signoff 3), 1.41 times the estimate.
