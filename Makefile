@@ -172,12 +172,17 @@ check-floorplan: build/rmt_slice/$(FLOORPLAN_STAGE).odb
 	CHECK_ODB=$(CURDIR)/$< CHECK_CONFIG=flow/rmt_slice/config.mk $(if $(CHECK_ROUTED),CHECK_ROUTED=1) \
 		openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
 
-# The same check must fail on a layout with a macro turned away from its channel.
+# The same check must fail on a layout with a macro turned away from its channel, and on one whose
+# chain is broken at a flop's scan input.
 check-floorplan-fails: build/rmt_slice/place.odb
 	CHECK_ODB=$(CURDIR)/$< CHECK_CONFIG=flow/rmt_slice/config.mk CHECK_CASE=tests/cases/floorplan_macro_turned.tcl \
 		openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl > build/rmt_slice/check_floorplan_fails.log 2>&1; \
 		status=$$?; cat build/rmt_slice/check_floorplan_fails.log; \
 		test $$status -ne 0 && grep -q "is R0, not MY" build/rmt_slice/check_floorplan_fails.log
+	CHECK_ODB=$(CURDIR)/$< CHECK_CONFIG=flow/rmt_slice/config.mk CHECK_CASE=tests/cases/floorplan_chain_broken.tcl \
+		openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl > build/rmt_slice/check_floorplan_chain_fails.log 2>&1; \
+		status=$$?; cat build/rmt_slice/check_floorplan_chain_fails.log; \
+		test $$status -ne 0 && grep -q "does not reach scan_out" build/rmt_slice/check_floorplan_chain_fails.log
 
 # every level from its RTL to GDS, the sign-off command on each and the project's own scripts
 .PHONY: signoff

@@ -206,7 +206,10 @@ foreach net [$block getNets] {
     }
 }
 
-# scan chains: traced from each scan_in to its scan_out, at most 800 flops, every scan flop on a chain
+# scan chains: traced from each scan_in to its scan_out, at most 800 flops, every scan flop on a chain.
+# Between two flops the trace follows up to 64 buffers and inverters: hold repair strings them on the
+# shift hops, nine in a row ahead of u_command.cmd_index_q[6] on the routed slice of record Make
+# signoff 4, where a bound of 8 stopped chain 0 after 359 flops.
 proc successor {net chain {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -218,7 +221,7 @@ proc successor {net chain {depth 0}} {
             return [$iterm getInst]
         }
     }
-    if {$depth < 8} {
+    if {$depth < 64} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
