@@ -18,15 +18,15 @@ riverine_rmt,wire_length_um,359419
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
-rmt_slice,cell_area_um2,3249.39
+rmt_slice,cell_area_um2,3301.98
 rmt_slice,core_area_um2,14191.8
 rmt_slice,die_area_um2,14923.6
 rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
-rmt_slice,hold_slack_ns,0.00861
+rmt_slice,hold_slack_ns,0.00635
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,53.635
-rmt_slice,setup_slack_ns,0.02177
+rmt_slice,power_mw,53.7059
+rmt_slice,setup_slack_ns,0.039976
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18638
-rmt_slice,wire_length_um,277563
+rmt_slice,wire_length_um,277360
