@@ -386,6 +386,16 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Make signoff 3
+   * - make signoff 4
+     - both
+     - the slice's ECO onward and the top from synthesis, both sign-off runs, own scripts, flat timing and flat IR (163 min after a first start from an empty build stopped in the slice's second ECO round)
+     - slice +40.0, top -16.4
+     - top -42.3 (func SS)
+     - slice +6.4, top -13.2
+     - 0
+     - 0 router, 0 deck
+     - slice 3,302, top 4,646
+     - Make signoff 4
    * - flat IR 1
      - both
      - static drop of the top with the slices laid out flat, and what-if grids
