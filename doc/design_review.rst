@@ -57,7 +57,7 @@ Plan review
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (written from its floorplan by ``scripts/flow/power_sources.tcl``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), and 10.05% and 9.86% on the top rebuilt on the signed-off slice (record Top sign-off 3; the slice reads 0.938%, Slice sign-off 4). That analysis draws each slice's power at its pins' centres. Laid out flat by the project's own check (record Flat IR 1) the drop is 6.66% on VDD and 6.05% on VSS, mostly in the M7 straps between feed points 40 um apart; about three times their present share of M7 brings it near the 3% budget. Such grids take the M7 tracks of the top's wires to the far slices: at 2.7 um the global route kept overflow, and at 3.6 um and 5.4 um those wires lost 56 ps and 27 ps of setup after repair (record Top route 4). With the SRAMs at the specification's 3.5 mW and 1.0 mW, which the sign-off configuration adds to each macro's own 2.98 mW, one pair every 5.4 um meets both budgets in the flat analysis (2.73% and 1.49% on VDD, record Flat IR 2). Open.
+     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (written from its floorplan by ``scripts/flow/power_sources.tcl``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), and 10.05% and 9.86% on the top rebuilt on the signed-off slice (record Top sign-off 3; the slice reads 0.938%, Slice sign-off 4). That analysis draws each slice's power at its pins' centres. Laid out flat by the project's own check (record Flat IR 1) the drop is 6.66% on VDD and 6.05% on VSS, mostly in the M7 straps between feed points 40 um apart; about three times their present share of M7 brings it near the 3% budget. Such grids take the M7 tracks of the top's wires to the far slices: at 2.7 um the global route kept overflow, and at 3.6 um and 5.4 um those wires lost 56 ps and 27 ps of setup after repair (record Top route 4). With the SRAMs at the specification's 3.5 mW and 1.0 mW, which the sign-off configuration adds to each macro's own 2.98 mW, one pair every 5.4 um meets both budgets in the flat analysis (2.73% and 1.49% on VDD, record Flat IR 2). With the feed points written from each build's floorplan by make, the top reads 9.77% on VDD and 9.22% on VSS, and the slice 0.898% (record Make signoff 4). Open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor
@@ -87,7 +87,7 @@ Plan review
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session.
-     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2). On the signed-off slice the reference gap no longer shows, and hold in func reads 3.3 to 6.2 ps worse flat than in the top's own run (record Flat timing 3); on the top rebuilt with one timing ECO round, setup passes flat (+28.5 ps at SS) and hold misses by -14.9 ps at FF at ``u_slice2``'s input registers, 25 ps worse at that pin than the top's own run (record Top sign-off 4). The top's clock tree now gives the slices' clock pins 30 ps more hold margin (``flow/riverine_rmt/clock.tcl``): open until a flat run on that build passes.
+     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2). On the signed-off slice the reference gap no longer shows, and hold in func reads 3.3 to 6.2 ps worse flat than in the top's own run (record Flat timing 3); on the top rebuilt with one timing ECO round, setup passes flat (+28.5 ps at SS) and hold misses by -14.9 ps at FF at ``u_slice2``'s input registers, 25 ps worse at that pin than the top's own run (record Top sign-off 4). The top's clock tree now gives the slices' clock pins 30 ps more hold margin (``flow/riverine_rmt/clock.tcl``): on that build flat hold equals the top's own figure at the slices' inputs (difference 0.0 ps, records Make signoff 3 and Make signoff 4), while both read -13.2 ps at FF on the top's own input paths (record Make signoff 4): open until a flat run passes.
 
 Second review cases
 -------------------
