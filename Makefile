@@ -84,9 +84,21 @@ build/%/floorplan.odb: build/%/floorplan.key build/%/synth.odb
 	cp $(call results,$*)/2_floorplan.odb $@
 
 # the top's feed points on its M7 straps, for the static drop analysis of its sign-off and of the
-# own flat check, written from the grid of its floorplan
+# own flat check, written from the grid of its floorplan. The sign-off configuration includes the
+# committed copy (signoff/riverine_rmt.power.toml), which runs before any layout, such as CI's early
+# and function runs, need too; check-power-sources fails when that copy differs from the points of
+# the present floorplan, so that a moved grid is not analysed at stale points.
 build/riverine_rmt/power.toml: build/riverine_rmt/floorplan.odb scripts/flow/power_sources.tcl
 	POWER_ODB=$< POWER_TOML=$@ openroad -no_init -no_splash -exit scripts/flow/power_sources.tcl
+.PHONY: check-power-sources
+check-power-sources: build/riverine_rmt/power.toml
+	@if cmp -s $< signoff/riverine_rmt.power.toml; then \
+		echo "POWER SOURCES PASS: signoff/riverine_rmt.power.toml matches the floorplan"; \
+	else \
+		diff $< signoff/riverine_rmt.power.toml | head -n 10; \
+		echo "POWER SOURCES FAIL: signoff/riverine_rmt.power.toml differs from $<; copy it over and commit"; \
+		exit 1; \
+	fi
 
 # global placement with the scan chains stitched
 build/%/globalplace.odb: build/%/globalplace.key build/%/floorplan.odb

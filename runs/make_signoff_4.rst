@@ -78,7 +78,13 @@ the ECO read setup -16.4 ps, hold -9.0 ps and 14 misses.
 - Two clock pins are over 60 ps at TT. The worst, ``spare_band3_7_flop_0/CLK``, is a spare flop's and hangs on the
   core_clk register leaf ``clknet_leaf_74_core_clk_regs``, a BUFx24 driving 7 clock pins. The other pin was not read,
   and neither was analysed further.
-- The feed points now come from the top's own floorplan (``build/riverine_rmt/power.toml``). VDD was analysed again: 9.77%.
+- The feed points came from the top's own floorplan (``build/riverine_rmt/power.toml``, which this run's sign-off
+  configuration included). VDD was analysed again: 9.77%.
+- CI's early and function runs of the top read the same configuration before any layout exists, and stopped
+  (SIGNOFF ERROR, no such file) in a CI run after this build. The committed copy ``signoff/riverine_rmt.power.toml``
+  is back, taken from this run's floorplan. ``make check-power-sources``, a step of ``make signoff`` ahead of the
+  top's sign-off, now fails when the copy differs from the present floorplan's points. It was seen to fail with the
+  copy of Make signoff 3.
 
 Own scripts
 -----------

@@ -1,4 +1,4 @@
-include = ["signoff/riverine_rmt.limits.toml", "build/riverine_rmt/power.toml"]
+include = ["signoff/riverine_rmt.limits.toml", "signoff/riverine_rmt.power.toml"]
 design = "designs/riverine_rmt.json"
 patience = 4.0
 

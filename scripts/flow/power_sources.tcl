@@ -1,6 +1,7 @@
 # Feed points for the static drop analysis of the top, written as the [power] table that its sign-off
-# configuration includes. The Makefile writes it from the top's floorplan, since the straps move
-# whenever the slice's outline does:
+# configuration includes (the committed copy, signoff/riverine_rmt.power.toml). The Makefile writes it
+# from the top's floorplan, since the straps move whenever the slice's outline does, and `make
+# check-power-sources` fails when the committed copy differs:
 #
 #   POWER_ODB=build/riverine_rmt/floorplan.odb POWER_TOML=build/riverine_rmt/power.toml \
 #       openroad -no_init -no_splash -exit scripts/flow/power_sources.tcl

@@ -54,6 +54,8 @@ if [[ $failed == *-flow* ]]; then
     echo "signoff: failed:$failed after $(((SECONDS - start) / 60)) min"
     exit 1
 fi
+# the committed feed points against those of the top's floorplan, ahead of its static drop analysis
+step power-sources make check-power-sources
 step riverine_rmt verdict riverine_rmt "$cores"
 
 # the project's own scripts on the routed levels

@@ -44,7 +44,7 @@ FLAT_IR_TOP ?= build/riverine_rmt/final.odb
 FLAT_IR_SLICE ?= build/rmt_slice/final.odb
 FLAT_IR_TOP_POWER ?= build/signoff/riverine_rmt/power/instances.tsv
 FLAT_IR_SLICE_POWER ?= build/signoff/rmt_slice/power/instances.tsv
-FLAT_IR_SOURCES ?= build/riverine_rmt/power.toml
+FLAT_IR_SOURCES ?= signoff/riverine_rmt.power.toml
 flat_ir = FLAT_IR_TOP=$(abspath $(FLAT_IR_TOP)) FLAT_IR_SLICE=$(abspath $(FLAT_IR_SLICE)) \
 	FLAT_IR_SLICE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef' \
 	FLAT_IR_TOP_POWER=$(abspath $(FLAT_IR_TOP_POWER)) FLAT_IR_SLICE_POWER=$(abspath $(FLAT_IR_SLICE_POWER)) \
