@@ -396,6 +396,16 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck
      - slice 3,302, top 4,646
      - Make signoff 4
+   * - top touch-up ECO 1
+     - top
+     - a second repair on the ECO's database with most wires kept, 7,319 nets routed again (probe at 3 threads, stopped)
+     - -16.4 (before)
+     - -
+     - -9.0 (before)
+     - -
+     - 4,903 after the first pass
+     - -
+     - Top touch-up ECO, trial 1
    * - flat IR 1
      - both
      - static drop of the top with the slices laid out flat, and what-if grids
