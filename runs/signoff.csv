@@ -25,7 +25,7 @@ rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
 rmt_slice,hold_slack_ns,0.00635
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,53.7059
+rmt_slice,power_mw,34.8259
 rmt_slice,setup_slack_ns,0.039976
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18638
