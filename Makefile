@@ -45,7 +45,9 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 # The inputs of each stage are hashed into its key when make starts. A key changes only with the
 # content of its inputs, which include the key of the stage before, so a stage runs again exactly
 # when something that it reads has changed.
-inputs_netlist = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/$(1)/config.mk:design flow/$(1)/config.mk:corners \
+# A level's netlist keys on the RTL files of its own hierarchy, so that an edit in the top's RTL leaves
+# the slice as it is.
+inputs_netlist = $(shell scripts/flow/rtl_files $(RTL_DIR) $(1)) flow/$(1)/config.mk:design flow/$(1)/config.mk:corners \
 	flow/$(1)/config.mk:synthesis
 inputs_synth = build/$(1)/netlist.key $(wildcard constraints/*.sdc) $(call inputs_final_views,$(1))
 inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/config.mk:power flow/$(1)/outline.tcl \
@@ -54,7 +56,8 @@ inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/
 inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wildcard flow/$(1)/registers.tcl) \
 	$(wildcard flow/$(1)/scan.tcl flow/$(1)/place.tcl flow/$(1)/slice_outputs.tcl) flow/common/supplies.tcl flow/common/spares.tcl
 inputs_place = build/$(1)/globalplace.key
-inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl) \
+inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl \
+	flow/$(1)/bus_clock.tcl flow/$(1)/spare_clock.tcl) \
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
 inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
@@ -207,6 +210,7 @@ ci:
 	scripts/ci/run_checks.sh
 
 include tests/tests.mk
+include scripts/checks/cells.mk
 -include tests/checks/checks.mk
 -include tests/checks/flat.mk
 

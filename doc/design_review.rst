@@ -41,8 +41,8 @@ Plan review
    * - R5
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
-     - SRAM clock pins hang 20 to 30 ps earlier than their launching flops, and two delay cells per SRAM input are budgeted in the pin channels.
-     - slice clock tree and hold repair run, with FF hold on every SRAM input reported by ``make sram-hold`` (records Slice route 5 and Slice sign-off 2: on the routed slice after its timing ECO every SRAM input meets hold at FF, worst +23.9 ps, but the measured clock leads of 28.7 to 60.6 ps miss the planned 20 to 30 ps for six of the seven macros; the tree put each macro within 3 ps of its 25 ps target before routing). A setting of each lead on the extracted wires in the timing ECO stage (record Slice SRAM clock leads), now chosen in a session of its own and built before the stage sets its parasitics, routed clean in a trial at 3 threads with five of seven leads within 20 to 30 ps (26.4 to 29.0 and 22.6 ps); subinterface way 0 reads 19.1 ps and way 1 -4.5 ps, which only an earlier clock can mend. The slice so built left 96 nets without wires (record Slice sign-off 5), so the tuning is switched off again and the range stays open. Built inside the ECO session with the level routed globally again, the tuning stopped the round's repair (RSZ-0074, record Slice SRAM clock leads, trial 3). After these three attempts the range is missed and stays open in ``signoff/pending`` (row ``sram_clock_leads``); subinterface way 1's clock arrives with its registers' clocks, so only an earlier tap on the clock trunk can give it a lead. The tuning is off, and every SRAM input meets hold at FF
+     - Each SRAM clock pin has a buffer of its own on the register-tree tap that puts it 25 ps (FF) ahead of its launching registers at the clock tree step.
+     - ``make sram-hold`` on the signed-off slice: every SRAM input holds at FF (worst +33.3 ps) with routed leads of 36.5 to 57.7 ps (record Slice SRAM clock leads). Three attempts to hold the leads to 20 to 30 ps on the routed slice failed (records Slice sign-off 2, Slice SRAM clock leads, Slice sign-off 5), so the plan sets no lead range.
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious
@@ -57,7 +57,7 @@ Plan review
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, and routing with M7 as the top layer. The slice read 1.60% against its 1.0% (record Slice sign-off 1) and, with its 64x28 macro's own grid, 0.987% (record Slice sign-off 2). The top, fed at the generated points on its M7 straps (written from its floorplan by ``scripts/flow/power_sources.tcl``), read 33.0% on VDD against its 2.0% (record Top sign-off 1), where channel rails met no M5 strap; with the core grid 0.5 um from the slices it reads 10.1% on VDD and 9.85% on VSS, now at the slices' own supply pins (records Top route 3 and Top sign-off 2), and 10.05% and 9.86% on the top rebuilt on the signed-off slice (record Top sign-off 3; the slice reads 0.938%, Slice sign-off 4). That analysis draws each slice's power at its pins' centres. Laid out flat by the project's own check (record Flat IR 1) the drop is 6.66% on VDD and 6.05% on VSS, mostly in the M7 straps between feed points 40 um apart; about three times their present share of M7 brings it near the 3% budget. Such grids take the M7 tracks of the top's wires to the far slices: at 2.7 um the global route kept overflow, and at 3.6 um and 5.4 um those wires lost 56 ps and 27 ps of setup after repair (record Top route 4). With the SRAMs at the specification's 3.5 mW and 1.0 mW, which the sign-off configuration adds to each macro's own 2.98 mW, one pair every 5.4 um meets both budgets in the flat analysis (2.73% and 1.49% on VDD, record Flat IR 2). With the feed points written from each build's floorplan by make, the top reads 9.77% on VDD and 9.22% on VSS, and the slice 0.898% (record Make signoff 4). Open.
+     - ``signoff run`` ir at both levels, the flat check ``make flat-ir``, and routing with M7 as the top layer. The slice meets its 1.0% (0.898%). The top reads 9.77% on VDD against its 2.0%, and 6.52% in the slices' cells laid out flat against 3.0% (record Make signoff 4). Closer M7 straps take the tracks of the top's wires to the far slices (records Flat IR 1, Flat IR 2, Top route 4). Open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor
@@ -86,8 +86,8 @@ Plan review
    * - R14
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
-     - Views are written from an SDC without it, one corner per session.
-     - views written without the clock's driving cell, one corner per session, from the routed slice with its extraction (``scripts/flow/write_views.tcl``), and the flat-timing script (``make flat-timing``, with its failing cases ``make flat-timing-fails`` and ``flat-timing-fails-annotation``). On the final netlists of both levels it read setup -51.7 ps and hold -53.7 ps at SS in func (record Flat timing 1), and on the rebuilt top -53.9 and -57.4 ps, against -61.5 and +6.1 in the top's own run (record Flat timing 2). On the signed-off slice the reference gap no longer shows, and hold in func reads 3.3 to 6.2 ps worse flat than in the top's own run (record Flat timing 3); on the top rebuilt with one timing ECO round, setup passes flat (+28.5 ps at SS) and hold misses by -14.9 ps at FF at ``u_slice2``'s input registers, 25 ps worse at that pin than the top's own run (record Top sign-off 4). The top's clock tree now gives the slices' clock pins 30 ps more hold margin (``flow/riverine_rmt/clock.tcl``): on that build flat hold equals the top's own figure at the slices' inputs (difference 0.0 ps, records Make signoff 3 and Make signoff 4), while both read -13.2 ps at FF on the top's own input paths (record Make signoff 4): open until a flat run passes.
+     - Views are written from an SDC without it, one corner per session, from the routed slice and its extraction.
+     - ``make flat-timing``, with its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation``. The gap is gone on the signed-off slice (record Flat timing 3). With 30 ps more hold margin at the slices' clock pins, flat hold reads the top's own figure, both -13.2 ps at FF on the top's own input paths (record Make signoff 4). Open until a flat run passes.
 
 Second review cases
 -------------------

@@ -496,3 +496,23 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 deck
      - 4,364
      - Top sign-off 4: the top with its first timing ECO round
+   * - cell breakdown
+     - both
+     - every cell of both routed levels of Make signoff 4 classed, held to the sign-off reports' cell counts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - slice 3,302, top 4,646
+     - Cell breakdown: the routed levels of Make signoff 4
+   * - SRAM hold, signed-off slice
+     - slice
+     - FF hold at every SRAM input and each SRAM clock's lead, on the slice of Make signoff 4 with the tuning off
+     - -
+     - -
+     - +33.3 (SRAM inputs)
+     - -
+     - -
+     - -
+     - Slice SRAM clock leads

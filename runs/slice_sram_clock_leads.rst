@@ -182,3 +182,25 @@ the ECO session this way. The next form to try sets the leads in the global rout
 detailed routing, from the global route's parasitics. The SRAM clocks and their launching registers sit on the same
 trunk, so the routing shift seen in Slice sign-off 2 (about 30 ps on the registers' leaves) has to be measured there
 first. The tuning stays off, and R5 stays open.
+
+The signed-off slice, without tuning
+------------------------------------
+
+Run: ``scripts/flow/sram_hold.tcl``, the script of ``make sram-hold``, through the flow's ``run`` target with its work
+folder outside the build folder (2 threads), on the slice of record Make signoff 4 (final database afb2a652..., the one
+that its sign-off report names) with that sign-off run's FF extraction.
+
+.. code-block:: text
+
+   SRAM u_default_table.u_sram.u_macro  inputs 36  worst hold 78.7 ps  clock 129.6 ps, launch mean 173.6 ps, lead 44.1 ps
+   SRAM u_mac_way0.u_sram.u_macro       inputs 74  worst hold 79.3 ps  clock 130.4 ps, launch mean 174.4 ps, lead 44.1 ps
+   SRAM u_mac_way1.u_sram.u_macro       inputs 74  worst hold 80.4 ps  clock 130.6 ps, launch mean 174.4 ps, lead 43.9 ps
+   SRAM u_subif_way0.u_sram.u_macro     inputs 74  worst hold 33.3 ps  clock 139.8 ps, launch mean 176.3 ps, lead 36.5 ps
+   SRAM u_subif_way1.u_sram.u_macro     inputs 74  worst hold 45.0 ps  clock 127.5 ps, launch mean 176.3 ps, lead 48.8 ps
+   SRAM u_subif_way2.u_sram.u_macro     inputs 74  worst hold 58.0 ps  clock 118.6 ps, launch mean 176.3 ps, lead 57.7 ps
+   SRAM u_subif_way3.u_sram.u_macro     inputs 74  worst hold 41.5 ps  clock 131.4 ps, launch mean 176.3 ps, lead 44.9 ps
+
+With the tuning off, the leads are those that the tree step's taps give after routing, 36.5 to 57.7 ps, all above the
+plan's 20 to 30 ps. Every SRAM input holds at FF with at least +33.3 ps, and the slice's worst setup is +40.0 ps at SS
+(record Make signoff 4), so the plan no longer sets a lead range. No hold buffer of the slice feeds SRAM inputs alone
+(record Cell breakdown), where the design review had budgeted two delay cells for each SRAM input.

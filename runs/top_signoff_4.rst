@@ -99,8 +99,9 @@ VDD and 6.048% on VSS in the slices' cells, 4.206% and 4.747% in the top's (FLAT
    FLAT FAIL: func fast: setup 243.1 ps, hold -14.9 ps
 
 The flat hold misses are at the input registers of ``u_slice2`` (``r1_header[189]`` -14.9 ps, ``u_command.cmd_data_q[43]``
--9.5 ps), which the top's own run, timing the slice by its Liberty view, does not see; the flat setup at SS is 6.9 ps
-better than the top's own. A hold margin of about 15 ps on the slice inputs in the top's ECO round is the next step.
+-9.5 ps), which the top's own run, timing the slice by its Liberty view, does not see: at ``u_slice2/in_header[189]``
+it read +10.4 ps, 25 ps more than flat. The flat setup at SS is 6.9 ps better than the top's own. A hold margin of
+about 15 ps on the slice inputs in the top's ECO round is the next step.
 The checks' failing cases (``flat-timing-fails``, ``flat-ir-fails``) were not run again on this build.
 
 ``make picture-riverine_rmt`` drew ``runs/top_final.png`` from this build.

@@ -7,7 +7,8 @@ export DESIGN_NAME = rmt_slice
 export DESIGN_NICKNAME = rmt_slice
 export PLATFORM = asap7
 RTL_DIR ?= $(PROJECT_DIR)/rtl
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+# only the slice's own hierarchy: Yosys numbers its internal names across every file that it reads
+export VERILOG_FILES = $(shell $(PROJECT_DIR)/scripts/flow/rtl_files $(RTL_DIR) rmt_slice)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmt_slice_flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
@@ -92,6 +93,9 @@ export ECO_ROUNDS = 1
 # on a scan-enable net that the extraction put at 282.5 ps at SS and sign-off at 339.1 ps at FF
 # (record Make signoff 3), 1.41 times the estimate.
 export ECO_SLEW_MARGIN = 35
+# The routed level keeps its wires, and a pin that a new cell leaves without access stops the
+# router: the nets of that cell are then routed anew and the route starts again, at most this often.
+export ECO_ROUTE_ATTEMPTS = 6
 # The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off. Built ahead of the
 # parasitics, its cells and the round's repair cells got no global route, and 96 nets stayed without
 # wires with no routing violation (record Slice sign-off 5).

@@ -68,6 +68,8 @@ step flat-timing-fails make flat-timing-fails
 step flat-timing-fails-annotation make flat-timing-fails-annotation
 step flat-ir make flat-ir
 step flat-ir-fails make flat-ir-fails
+step cell-breakdown make cell-breakdown
+step cell-breakdown-fails make cell-breakdown-fails
 
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]
