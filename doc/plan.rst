@@ -38,6 +38,53 @@ It is chosen as the value whose synthesized slice comes nearest 21,000 cells. Ev
 so ``MASKED_ENTRIES`` is 16, and the slice synthesizes to about 15,300 cells. The planned size of the slice is corrected to that figure.
 The top, with the slices as black boxes, synthesizes to about 19,800 cells, of which 5,543 are flops, against its estimate of 13,000.
 
+The planned size of the top is corrected to about 32,000 placed cells, the slices not counted: the routed top of record
+Make signoff 4 places 31,719. The estimate left out most of what the top holds. The planned counters and command
+buffers alone take 4,744 flops and 9,284 cells of logic, more than the whole estimate, and the flow adds port buffers,
+hold buffers, repair buffers, the clock tree and spares. In the table below, logic is counted with a group when every
+register that it feeds belongs to that group. Taps (7,907), fillers and decaps (73,673) are not counted, as in the
+sign-off report's cell count (record Cell breakdown).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the routed top
+     - Cells
+     - Area (um2)
+   * - counters (32 of 48 bits), flops and logic
+     - 1,536 and 4,882
+     - 1,050
+   * - command buffers, flops and logic
+     - 3,208 and 4,402
+     - 1,558
+   * - AHB registers, read return, resets and synchronizers, flops and logic
+     - 799 and 3,683
+     - 668
+   * - port buffers (top ports and slice outputs)
+     - 3,801
+     - 287
+   * - hold buffers
+     - 4,997
+     - 364
+   * - other repair buffers and cloned gates
+     - 2,058
+     - 253
+   * - clock tree, with the clock gates and their clones
+     - 983
+     - 307
+   * - spares
+     - 1,370
+     - 158
+   * - total
+     - 31,719
+     - 4,646
+
+Part of the hold buffers is there for a fixable cause. 2,961 of them feed ``hclk`` registers alone, 2,561 of these on
+scan inputs, behind an ``hclk`` tree whose level-2 nets each drive 13 or 14 leaf buffers in that build. That tree is being
+rebuilt, so the figure is expected to fall. Another 1,600 feed the slices' inputs, which the top's hold repair treats
+with 30 ps more margin (design review R14). With the slice at 21,379 placed cells, the block places about 203,000 cells
+against the 181,000 of the requirements.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -103,7 +150,7 @@ so that it arrives before the read data.
    * - total against 943
      - 495
 
-The margin covers the SRAM clock, which arrives early (see Clocks), and the wire of the 64x28 table.
+The margin covers the wire of the 64x28 table, and the read cycle needs no early SRAM clock.
 
 Commands and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,6 +213,10 @@ Counters
 ~~~~~~~~
 
 Each slice has four 48-bit counters in the ``core_clk`` domain, incremented by its event pulses. A 48-bit counter at 1.06 GHz wraps after more than three days.
+Each event pulse is registered in the top once before its increment. The event wires of the far slices cross up to
+four slices, and the top of record Make signoff 4 missed setup by 16.4 ps at SS from ``u_slice6/evt_mac_miss`` through a
+48-bit increment in the same cycle. A count therefore lags its event by one cycle, which the counting rule of the
+interface specification (section AHB-Lite transfers) already allows: a read after 16 idle cycles counts every header.
 
 Clocks and resets
 -----------------
@@ -245,8 +296,18 @@ Groups of 20 without the span limit left registers spread over up to 44 x 32 um,
 After the tree, the delay chain that the tree builder puts ahead of the ungated register tree is rebuilt with the count and size
 that bring the gated and ungated registers' mean arrivals closest (mean of SS and FF).
 
-Each SRAM clock pin is driven by a buffer of its own beside the pin, hung on the tap of the register tree that clocks the macro 25 ps (FF) ahead of the mean of its launching registers.
-The early clock gives the fakeram inputs part of their hold time and costs the address path, which has setup slack.
+SRAM clocks
+~~~~~~~~~~~
+
+The seven SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the tree builder makes no macro tree for them.
+After the tree, each pin gets a buffer of its own beside the macro, hung on a buffer output of the register tree.
+The tap and the buffer's size are those that put the pin 25 ps (FF) ahead of the mean of its launching registers on estimated wires.
+No step sets the SRAM clocks again after routing: the tuning in the timing ECO stage is left off, because its cells went without wires (record Slice sign-off 5).
+Routing delays the registers' leaves by about 30 ps and the SRAM clocks by less, so the routed slice of record Make signoff 4 has leads of 36.5 to 57.7 ps (FF).
+
+The planned leads of 20 to 30 ps were the means to give the SRAM read cycle its time and every SRAM input its hold.
+The slice meets both with the leads as built: its worst setup is +40.0 ps at SS, and every SRAM input holds at FF with at least +33.3 ps (record Slice SRAM clock leads).
+No lead range is therefore planned. Three attempts to hold the leads to 20 to 30 ps on the routed slice failed (design review R5).
 
 Scan
 ~~~~

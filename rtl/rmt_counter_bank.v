@@ -11,8 +11,20 @@ module rmt_counter_bank (
 );
 
   // counter 8c + k belongs to slice k, in register order
-  wire [31:0]   events = {evt_mac_miss, evt_mac_hit, evt_subif_miss, evt_subif_hit};
+  wire [31:0]   events_in = {evt_mac_miss, evt_mac_hit, evt_subif_miss, evt_subif_hit};
   wire [1535:0] counts;
+
+  // The event wires of the far slices cross up to four slices, so each event is registered once
+  // before its 48-bit increment, and every count lags its event by one cycle.
+  reg  [31:0]   events;
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      events <= 32'd0;
+    end else begin
+      events <= events_in;
+    end
+  end
 
   genvar i;
 
