@@ -244,26 +244,72 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     puts "eco round $round: [dict size $touched] nets rerouted"
     global_route -end_incremental
 
-    # Every other net loses its wires too and keeps its guides, so that the detailed router lays
-    # the whole level again along the global route. With the untouched wires kept and their guides
-    # cleared, the router could not move them: on the routed slice of record Slice sign-off 1 it
-    # ended its third pass at 35 violations against them and did not finish (record Slice timing
-    # ECO, trial 1). With the guides kept as well, it laid new wires over the old ones.
-    set kept 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr kept
+    # Every other wire is kept, so that the timing that this stage repaired holds at sign-off: laying
+    # every net again moved the top's hold from +5.0 to -9.0 ps (record Make signoff 4). A pin that
+    # loses its access points next to a new cell stops the router (DRT-1231), so the nets of that
+    # cell lose their wires too and the route starts again.
+    set routed 0
+    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+        set route_log $::env(OBJECTS_DIR)/eco_route_$round.$attempt.log
+        if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+            set routed 1
+            break
         }
+        set file [open $route_log]
+        set text [read $file]
+        close $file
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+            error "eco round $round: detailed route stopped: $message"
+        }
+        set inst_name [join [lrange [split $pin /] 0 end-1] /]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+            error "eco round $round: no cell for pin $pin: $message"
+        }
+        set cleared {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared [$net getName]
+            }
+        }
+        puts "eco round $round: attempt $attempt stopped at $pin, [llength $cleared] nets of [$inst getName] routed anew"
+        global_route -start_incremental
+        foreach name $cleared {
+            set iterm [lindex [[$block findNet $name] getITerms] 0]
+            $iterm disconnect
+            $iterm connect [$block findNet $name]
+        }
+        global_route -end_incremental
     }
-    puts "eco round $round: $kept more nets routed again along their guides"
+    set violations [expr {$routed ? [drt::detailed_route_num_drvs] : -1}]
+    puts "eco round $round: $violations routing violations with the other wires kept"
 
-    if {[catch {detailed_route {*}$route_args} message]} {
-        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-        error "eco round $round: detailed route stopped: $message"
+    # Where that route fails, every net loses its wires and keeps its guide, and the level is laid
+    # again along its global route, as before this stage kept wires.
+    if {$violations != 0} {
+        puts "eco round $round: WARNING the route that keeps wires failed, every net is routed again"
+        set kept 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr kept
+            }
+        }
+        puts "eco round $round: $kept nets routed again along their guides"
+        if {[catch {detailed_route {*}$route_args} message]} {
+            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+            error "eco round $round: detailed route stopped: $message"
+        }
+        set violations [drt::detailed_route_num_drvs]
+        puts "eco round $round: $violations routing violations"
     }
-    set violations [drt::detailed_route_num_drvs]
-    puts "eco round $round: $violations routing violations"
 
     # A net without guides is left unrouted with no violation, so every signal net must have wires.
     set unrouted {}

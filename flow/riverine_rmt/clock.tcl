@@ -1,3 +1,7 @@
+# leaves of the hclk gated tree and far spare flops
+source $::env(BLOCK_DIR)/bus_clock.tcl
+source $::env(BLOCK_DIR)/spare_clock.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]

@@ -50,7 +50,7 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.300
 export M6_STRAP_OFFSET = 0.513
-export M7_STRAP_PITCH = 10.8
+export M7_STRAP_PITCH = 5.4
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -71,6 +71,11 @@ export GATE_SPAN = 24
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+# leaves of each level-2 net of the hclk gated tree, grouped behind a buffer (bus_clock.tcl)
+export BUS_CLOCK_GROUP = 4
+export BUS_CLOCK_SPAN = 40
+# spare flops farther than this (um) from their leaf buffer get a buffer beside them (spare_clock.tcl)
+export SPARE_CLOCK_REACH = 25
 export FLOW_SDC = $(SDC_FILE)
 # Repair after the tree and after global route works to 30 ps of setup. The top of record Top
 # sign-off 3, repaired to +0.3 ps at global route, read -47.4 ps at SS in sign-off on a slice output
@@ -101,6 +106,9 @@ export ECO_HOLD_MARGIN = 5
 # Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
 # top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
 export ECO_SLEW_MARGIN = 35
+# The routed level keeps its wires, and a pin that a new cell leaves without access stops the
+# router: the nets of that cell are then routed anew and the route starts again, at most this often.
+export ECO_ROUTE_ATTEMPTS = 6
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

@@ -14,12 +14,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset $::env(M6_STRAP_OFFSET)
 
-# Straps over the whole block, slices included. Closer straps lower the static drop of the flat
-# analysis (6.7% in the slices' cells at 10.8 um, 3.6% at 3.6 um, record Flat IR 1), but they take
-# the vertical capacity that the top's wires to the far slices need over the slices. At 2.7 um the
-# global route kept overflow after its extra iterations, and at 3.6 um the read response paths from
-# the slices were 372 ps short of setup after global route, and 56 ps short 230 iterations into
-# its repair (record Top route 4).
+# Straps over the whole block, slices included. Closer straps lower the static drop (flat, in the
+# slices' cells: 4.35% at 10.8 um and 2.73% at 5.4 um with the SRAMs at 3.5 mW, record Flat IR 2),
+# but they take the vertical tracks of the top's wires to the far slices: at 3.6 um the read response
+# paths were 372 ps short of setup after global route, and at 2.7 um the route overflowed (record
+# Top route 4).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $::env(M7_STRAP_PITCH) -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}

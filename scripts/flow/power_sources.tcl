@@ -6,11 +6,12 @@
 #   POWER_ODB=build/riverine_rmt/floorplan.odb POWER_TOML=build/riverine_rmt/power.toml \
 #       openroad -no_init -no_splash -exit scripts/flow/power_sources.tcl
 #
-# The chip's M8 straps run east to west, 40 um apart for each rail, and feed the block wherever they
-# cross its M7 straps. Where the block will sit under that grid is not known yet, so the VDD straps
-# are taken a quarter pitch and the VSS straps three quarters of a pitch above the die's south edge.
-# POWER_PITCH, POWER_VDD_OFFSET and POWER_VSS_OFFSET (um) change that.
-set pitch [expr {[info exists ::env(POWER_PITCH)] ? $::env(POWER_PITCH) : 40.0}]
+# The chip's M8 straps run east to west, 20 um apart for each rail, and feed the block wherever they
+# cross its M7 straps (the pitch is derived in the integration notes, section Power). Where the block
+# will sit under that grid is not known yet, so the VDD straps are taken a quarter pitch and the VSS
+# straps three quarters of a pitch above the die's south edge. POWER_PITCH, POWER_VDD_OFFSET and
+# POWER_VSS_OFFSET (um) change that.
+set pitch [expr {[info exists ::env(POWER_PITCH)] ? $::env(POWER_PITCH) : 20.0}]
 set offsets [dict create \
     VDD [expr {[info exists ::env(POWER_VDD_OFFSET)] ? $::env(POWER_VDD_OFFSET) : $pitch / 4}] \
     VSS [expr {[info exists ::env(POWER_VSS_OFFSET)] ? $::env(POWER_VSS_OFFSET) : 3 * $pitch / 4}]]
