@@ -211,6 +211,8 @@ ci:
 
 include tests/tests.mk
 include scripts/checks/cells.mk
+include scripts/flow/handoff.mk
+include eco/a1.mk
 -include tests/checks/checks.mk
 -include tests/checks/flat.mk
 

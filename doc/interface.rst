@@ -180,9 +180,35 @@ The interface is the one of the lowest subinterface way that hits.
 Without a way hit it is the source port's default entry, if that entry is valid.
 Otherwise no interface is found, and ``lif``, ``vrf`` and ``l3`` are 0.
 
-The MAC result is the exact hit of the lowest router-MAC way, or, without an exact hit, the lowest masked entry that hits.
-``mac_from_masked`` is 1 in the second case.
+In revision A0 the MAC result is the exact hit of the lowest router-MAC way, or, without an exact hit, the lowest masked entry that hits.
+In revision A1 the lowest masked entry that hits also gives the MAC result over an exact hit when its own override flag is set.
+Only the flag of that lowest entry counts, so a higher masked entry that hits with its flag set changes nothing.
+``mac_from_masked`` is 1 when the masked entry gives the MAC result.
 The MAC VRF is the VRF field of the entry that gives the MAC result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exact hit
+     - Lowest masked entry that hits
+     - MAC result in A0
+     - MAC result in A1
+   * - yes
+     - none
+     - exact
+     - exact
+   * - yes
+     - override flag clear
+     - exact
+     - exact
+   * - yes
+     - override flag set
+     - exact
+     - masked
+   * - no
+     - any
+     - masked
+     - masked
 
 ``l3`` is 1 exactly when a MAC hit exists, an interface was found, the interface's L3 enable is set and ``vrf_match`` is 1.
 
@@ -332,7 +358,7 @@ Masked my-MAC entry
 
 Unused bits are dropped on a write and read back as 0.
 Entry e hits when it is valid and ``((key ^ value) & mask) == 0`` over the 60-bit MAC key.
-The override flag is stored and reported in the result. It does not change the MAC result in revision A0.
+The override flag is stored and reported in the result. It changes the MAC result in revision A1 only (see Result).
 
 Latency and throughput
 ----------------------
@@ -439,7 +465,7 @@ Every register is 32 bits wide. Only 32-bit accesses at aligned addresses are se
    * - 0x004
      - STATUS
      - RO, W1C
-     - bits 7:0 ``init_done`` of each slice, bit 16 ``access_error`` (sticky, write 1 to clear)
+     - bits 7:0 ``init_done`` of each slice, bit 16 ``access_error`` (sticky, write 1 to clear), bit 17 ``write_stall`` (A1 only, sticky, write 1 to clear, reads as 0 in A0)
    * - 0x008
      - READ_HI
      - RO
@@ -482,7 +508,12 @@ Every register is 32 bits wide. Only 32-bit accesses at aligned addresses are se
      - as above
 
 Unused bits read as 0 and writes to them are ignored. Writes to read-only registers are ignored with an OKAY response.
-RW registers reset to 0 on ``ahb_hresetn``, and STATUS bit 16 as well. The counters reset to 0 on the core reset and wrap at 2^48.
+RW registers reset to 0 on ``ahb_hresetn``, and STATUS bits 16 and 17 as well. The counters reset to 0 on the core reset and wrap at 2^48.
+
+In revision A1, ``write_stall`` is set at the address phase of a WRITE_CMD transfer that is stalled because the command buffer of its slice is full (see AHB-Lite transfers).
+A WRITE_CMD that is stalled only by the flush after a fabric reset (see Fabric reset) leaves it unchanged, since the flush empties the buffers.
+A STATUS write with bit 17 set clears it, and one with bit 17 clear leaves it set. A WRITE_CMD that stalls in the transfer right after the clearing write sets it again.
+A core reset leaves it unchanged.
 
 AHB-Lite transfers
 ------------------

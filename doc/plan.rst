@@ -436,3 +436,16 @@ A0 already carries that entry's override flag to the merge stage and reports it 
 
 Change 2 adds STATUS bit 17, a sticky write-one-to-clear bit set when a WRITE_CMD write stalls on a full buffer.
 A0's STATUS register already decodes write-one-to-clear, so Change 2 takes one spare ``hclk`` flop and a few gates.
+
+A1 logic
+~~~~~~~~
+
+Change 1 sits in stage S3, in ``rmt_resolve``, where the MAC result is selected and registered for S4.
+The masked result is selected by ``r3_masked_hit & (~exact_hit | r3_masked_override)``, where ``r3_masked_override`` is the flag of the lowest masked hit that A0 already brings to S3.
+Only the S4 registers ``r4_mac_from_masked`` and ``r4_mac_vrf`` get a new next state, and the merge stage in S4 is unchanged.
+In the A0 netlist one net carries the select to all 11 registers, so the change takes an inverter and a NOR2 between that net and its driver.
+
+Change 2 sits in the ``hclk`` domain of ``rmt_ahb_subordinate``.
+The register ``write_stall`` is set at the address phase of a WRITE_CMD that finds its buffer without room outside the fabric flush, and it is read as bit 17 of STATUS, which changes the next state of ``ahb_hrdata[17]``.
+Its set term is the product of four signals that the A0 netlist already has: ``ahb_hreadyout``, the inverted next state of ``ahb_hreadyout``, the next state of ``dp_write_cmd`` and the inverted flush state.
+The change takes one spare ``hclk`` flop and 15 spare gates (4 INV, 5 NAND2, 4 NOR2, one OAI22 and one AOI22), 10 of them for the register's next state and 5 for bit 17 of the read data.
