@@ -1,0 +1,355 @@
+Integration notes
+=================
+
+``riverine_rmt`` is integrated as one hard block in ASAP7, 300.24 um wide and 482.76 um high and routed on M1 to M7.
+It contains eight hardened slices (``rmt_slice``), which the chip never sees apart from the top: the chip connects to the top's
+pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
+is a metal-only respin of A0 (see Revision A1).
+
+The figures below come from the build of record Make signoff 4 unless another run is named. That build is not signed off at
+the top: setup, hold, the slew of the hclk tree and the static drop miss their targets there, and each miss is listed with its
+figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
+
+Views
+-----
+
+``make handoff`` writes the views of both revisions and both levels into ``build/handoff/REVISION/LEVEL/``, and
+``make handoff-A0`` or ``make handoff-A1`` writes one revision. A0 is taken from the routed databases in ``build/LEVEL/``, and A1
+from those in ``build/a1/LEVEL/`` (make variable ``HANDOFF_A1_DIR``). The A1 part stops with an error while those databases are
+missing. Nothing in ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout with fill. The top's file contains the slice's layout as the cell ``rmt_slice``.
+   * - ``LEVEL.lef``
+     - abstract, every layer that the level occupies blocked
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of mode ``func``, one corner per OpenROAD session
+   * - ``LEVEL.v``
+     - netlist, spare cells included, without the tap, fill and decap cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``spare_map.csv``, ``spare_map.rst``
+     - spare cells, one line each, and their summary
+   * - ``layers.log`` (A1)
+     - layer comparison against A0
+
+The timing models are written without a driving cell on the clock ports, because the model would count that cell's delay into
+every arc. The chip's own clock driver takes its place.
+
+The kit's extraction rules (``rcx_patterns.rules``) hold one process corner, so the SPEF of every corner is the extraction of
+the final stage (OpenROAD ``extract_parasitics`` with those rules). The sign-off run's SS, TT and FF extractions of the same
+databases are identical to it apart from the date line.
+
+Each SDC is written by OpenROAD (``write_sdc``) after the mode's constraints are read on the routed database with its
+parasitics, at SS. The project's constraints give each port delay from the mean clock arrival at the level's registers. The
+written file keeps that reference as the clock pin of the register nearest the mean, so it times the block without the
+procedures of the sign-off command.
+
+Outline and pins
+----------------
+
+The die is 300.24 by 482.76 um with the core inset by 0.54 um on every side. Slices 0 to 3 lie north of the top strip and slices
+4 to 7 south of it, so the header bits of slice 0 are the northernmost. The pins below are read from the abstract of
+``make handoff`` on the routed top (3,613 signal pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - ``core_clk``, ``core_rst_n``
+     - y 240.88 and 241.88, at the height of the top strip
+   * - west
+     - M4
+     - ``in_valid[7:0]``, ``in_header[1535:0]``
+     - bit k and bits 192k+191 to 192k at the height of slice k, from y 435.5 to 476.2 (slice 0) down to y 6.6 to 47.3 (slice 7)
+   * - east
+     - M4
+     - ``out_valid[7:0]``, ``out_header[1535:0]``, ``out_result[319:0]``
+     - at the height of the slice that drives them, as on the west edge
+   * - north
+     - M5
+     - ``hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hready``, ``ahb_hwdata[31:0]``, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - in that order from x 61.1 to x 239.2
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[56:0]``, ``scan_out[56:0]``
+     - ``scan_en`` at x 31.1, ``scan_in`` from x 33.2 to 150.1, ``scan_out`` from x 152.4 to 269.2
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M7 only. Each rail has 28 vertical straps, 0.544 um wide, over the whole height (y 0.53 to
+482.23). The VDD straps are centred at x = 2.34 + 10.8n um for n = 0 to 27, and each VSS strap lies 0.8 um west of its VDD strap.
+One more pair at the east edge (VDD at x 297.17, VSS at x 298.00) is split at the top strip, from y 0.91 to 233.78 and from
+y 249.31 to 482.18. The block's grid ends at M7 and leaves M8 and M9 to the chip.
+
+The static drop is analysed with each rail fed at 348 points on these straps, 12 along each strap: VDD at y = 10 + 40n um and
+VSS at y = 30 + 40n um. The points are committed in the top's sign-off configuration, written from its floorplan
+(``make check-power-sources`` fails when they differ from it). The points are ideal sources, so the drop in the chip's grid down
+to them is not part of the block's figures.
+
+.. note::
+
+   Chip grid: this paragraph is left open for chip integration to write. It states the chip's M8 and M9 straps over the block
+   that the feed points assume and the drop allowed in the chip's grid down to the M7 straps.
+
+The specification's static drop of 3% per rail is shared between the levels, because their drops add: 1.0% inside the slice
+and 2.0% at the top. Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The top's analysis draws each slice's
+power (53.7 mW) at the centres of its M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - slice
+     - 1.0%
+     - 0.791%
+     - 0.898%
+     - record Make signoff 4
+   * - top
+     - 2.0%
+     - 9.77%
+     - 9.22%
+     - record Make signoff 4
+   * - slices' cells, laid out flat in the top
+     - 3.0%
+     - 6.52%
+     - 5.99%
+     - record Make signoff 4 (``make flat-ir``)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, mode ``func``
+     - Period, mode ``shift``
+     - Domain
+   * - ``core_clk``
+     - west
+     - 943 ps
+     - 10 ns
+     - slices, counters, command registers, read response
+   * - ``hclk``
+     - north
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite port and registers
+
+The two clocks are asynchronous. Every path between them ends on a synchronizer, a Gray-coded pointer or data held under a
+synchronized qualifier, and the SDC bounds it to one core period (943 ps) without a hold check.
+
+Insertion delay from the clock port to the clock pins (rising edge, ps), from the timing views of ``make handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``riverine_rmt``
+     - ``core_clk``
+     - 351.2 to 596.1
+     - 272.1 to 488.8
+     - 227.0 to 426.2
+   * - ``riverine_rmt``
+     - ``hclk``
+     - 220.6 to 438.6
+     - 177.5 to 373.9
+     - 153.2 to 341.4
+   * - ``rmt_slice``
+     - ``core_clk``
+     - 160.0 to 258.2
+     - 121.4 to 209.4
+     - 99.4 to 181.3
+
+The top's range for ``core_clk`` includes the clock pins inside the slices. The port budgets count from the mean arrival at the
+level's own registers, which at SS is 461.9 ps for ``core_clk`` and 379.7 ps for ``hclk`` at the top (239.4 ps in the slice),
+as the SDC sessions of ``make handoff`` read it in mode ``func``. The port registers lie within 27.6 ps (``core_clk``) and 98.6 ps
+(``hclk``) of that mean at SS, against 5% of each period (record Make signoff 4).
+
+Resets
+------
+
+Both resets are active low and must be asserted for at least three ``hclk`` cycles. Either can be asserted and released alone.
+The interface specification (section Resets) gives what each does at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Timing
+   * - ``core_rst_n``
+     - west
+     - asynchronous, synchronized in the top by two ``core_clk`` stages; bounded to 943 ps from the port, no hold check
+   * - ``ahb_hresetn``
+     - north
+     - released synchronously to ``hclk``; input delay 1.0 ns, as the other AHB inputs
+
+After ``core_rst_n`` rises, let E1 be the first ``core_clk`` edge. The first header accepted is the one sampled at E5, or at E6
+when the release falls in the synchronizer's window, so the parser must start sending at E6 or later. The slices then
+initialize their tables: headers sampled at E5 to E259 leave with exception ``init`` and L2, and the header sampled at E260 is
+the first to be looked up. Until every slice has finished, an AHB access that needs the core domain gets an ERROR response.
+When ``core_rst_n`` falls, the slices enter reset at the fourth ``core_clk`` edge after the fall (the fifth when the fall is in
+the synchronizer's window) and drop every header from the next edge on.
+
+A fabric reset leaves headers, lookups and counters running. ``ahb_hreadyout`` is high from the first ``hclk`` edge that samples
+``ahb_hresetn`` low. A transfer in the first cycle after the release is served, and one that needs the core domain is stalled
+for about ten ``hclk`` cycles while the core side sees the reset end.
+
+Port budgets and constraints
+----------------------------
+
+Use ``riverine_rmt_func.sdc`` for functional timing and scan capture, and ``riverine_rmt_shift.sdc`` for scan shift. The
+project's sources of both are in ``constraints/``. Budgets are maximum delays in ps, counted from the mean clock arrival at the
+top's registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``in_valid``, ``in_header`` (input)
+     - ``core_clk``
+     - 380
+     - 3000
+   * - ``out_valid``, ``out_header``, ``out_result`` (output)
+     - ``core_clk``
+     - 425
+     - 3000
+   * - AHB inputs, ``ahb_hresetn`` included
+     - ``hclk``
+     - 1000
+     - 3000
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (output)
+     - ``hclk``
+     - 1000
+     - 3000
+   * - ``scan_en``, ``scan_in[51:0]``, ``scan_out[51:0]``
+     - ``core_clk``
+     - 283
+     - 3000
+   * - ``scan_in[56:52]``, ``scan_out[56:52]``
+     - ``hclk``
+     - 600
+     - 3000
+   * - ``core_rst_n``
+     - none
+     - 943 (maximum delay)
+     - 943 (maximum delay)
+
+Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``. Every output is loaded with 4 fF, the AHB outputs
+with 10 fF. Clock uncertainty is 28 ps for setup and 8 ps for hold, with 5% on-chip variation (10% on the fakeram macros).
+
+Scan and test mode
+------------------
+
+Scan is mux-D. ``scan_en`` high selects shift in every scan flop and enables every clock gate. The block has 57 chains, each of
+one clock domain and at most 800 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - ``scan_in[6k+5:6k]`` to ``scan_out[6k+5:6k]``
+     - slice k, ``core_clk``
+   * - ``scan_in[51:48]`` to ``scan_out[51:48]``
+     - top, ``core_clk``
+   * - ``scan_in[56:52]`` to ``scan_out[56:52]``
+     - top, ``hclk``
+
+The routed block's chains hold 582 to 681 flops, and a shift simulation passes through all 57 (record Make signoff 4). Shift
+runs at 10 ns on both clocks, and capture is timed as mode ``func``. The interface specification (section Scan) gives each
+chain's polarity.
+
+Spare cells
+-----------
+
+Each spare unit is an ``SDFHx1`` flop on an existing clock leaf, two ``NAND2x1``, two ``NOR2x1``, an ``INVx1``, an ``INVx2``, an
+``AOI22x1`` and an ``OAI22x1`` (LVT), with a tie-low cell that holds every input of the unit low but the flop's clock. ``make spare-map`` lists the spare cells of
+each routed level with their master, location, region and clock, and whether their inputs are tied or on logic, so the map of
+an A1 database shows the cells that its changes use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+     - Flops
+     - Gates
+     - Share of cell area
+     - Farthest point from a spare flop, a spare gate
+   * - slice
+     - 101
+     - 101 on ``core_clk``
+     - 808
+     - 3.39%
+     - 21.5 um, 20.0 um
+   * - top
+     - 137
+     - 135 on ``core_clk``, 2 on ``hclk``
+     - 1,096
+     - 3.27%
+     - 21.0 um, 20.3 um
+
+In the slice, the west zone holds 54 units in 8 clusters, the three pin channels 21 units, the side of the 64x28 macro 7, the
+east zone 14, and the band under the macros 5 clusters of one unit each. The top has 9 clusters in each of its 9 horizontal
+bands (the south margin with 10 units, the 6 channels between slices, the strip and the north margin with 11 each), 17 units
+along the west margin, 18 along the east margin, and 4 beside the AHB registers, whose flops are two on ``hclk`` and two on
+``core_clk``. No spare is used in A0. These figures come from ``make spare-map`` on the build of record Make signoff 4.
+
+Revision A1
+-----------
+
+A1 changes M1 and above only. Every layer below M1 matches A0, and no cell is added, moved or resized. Its views are built from
+the A1 databases as A0's are from A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - A1 behaviour
+   * - 1
+     - slice, merge stage
+     - when the lowest masked my-MAC entry that hits has its override flag set, it wins over an exact router-MAC hit
+       (interface specification, section Result)
+   * - 2
+     - top
+     - STATUS bit 17 (``write_stall``), sticky and write-one-to-clear, is set when a WRITE_CMD transfer stalls on a slice's
+       full command buffer (interface specification, section Registers)
+
+``make check-layers`` compares the A1 GDS of each level with A0's: every base layer must be identical, and it counts the
+changed shapes on each metal and via layer. Until A1 exists it has run only on A0 against itself (pass) and on a copy of the
+slice with one cell moved by a site, on which it fails (``make check-layers-fails``).
+
+.. note::
+
+   A1 details: this paragraph is left open until A1 is built. It gives the spare cells that each change uses, the layer
+   comparison's counts and the A1 timing and sign-off figures.
