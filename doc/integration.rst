@@ -101,10 +101,13 @@ VSS at y = 30 + 40n um. The points are committed in the top's sign-off configura
 (``make check-power-sources`` fails when they differ from it). The points are ideal sources, so the drop in the chip's grid down
 to them is not part of the block's figures.
 
-.. note::
-
-   Chip grid: this paragraph is left open for chip integration to write. It states the chip's M8 and M9 straps over the block
-   that the feed points assume and the drop allowed in the chip's grid down to the M7 straps.
+The feed points are a requirement on the chip's grid. The block draws about 290 mW on 0.145 mm2 (2.0 W/mm2, 2.86 uA/um2
+on each rail at 0.7 V). Of a 5% static budget per rail the block holds 3%, which leaves the chip 14 mV from the bump to the
+block's M7. With M8 and M9 at 0.401 ohm a square and M9 straps over 30% of M9 for each rail, bumps of each rail 80 um
+apart need about 10% of M8 for each rail to stay within that. The chip grid assumed here therefore has one 2.0 um M8 strap
+of each rail every 20 um, east to west over the whole block, with VDD and VSS offset by 10 um, and a V7 array wherever an
+M8 strap crosses an M7 strap of its rail. Each crossing is a feed point. The derivation is in record IR breakdown. A grid
+with narrower M8 straps closer together gives the block more feed points and is equally valid.
 
 The specification's static drop of 3% per rail is shared between the levels, because their drops add: 1.0% inside the slice
 and 2.0% at the top. Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The top's analysis draws each slice's

@@ -239,7 +239,11 @@ puts [format "flat ir: power on %d instances, %.1f mW in all, %.1f mW in the sli
     $assigned [expr {$total * 1e3}] [expr {$slice_total * 1e3}]]
 if {$slice_total <= 0.0} { fail "the slices' cells draw no power" }
 
-# feed points: the nets' pins become wires, and each point a pin of the layer's minimum width on its strap
+# Feed points: the nets' pins become wires, and each point a pin as wide as its strap and as tall as
+# the chip's M8 strap (FLAT_IR_FEED_HEIGHT um). The solver feeds only a square that holds one of its
+# grid nodes and drops the others without a message: squares of the layer's minimum width held a node
+# at only 175 of 348 points (record IR breakdown), so every point is checked against the nodes below.
+set feed_height [env_or FLAT_IR_FEED_HEIGHT 2.0]
 proc read_sources {path net_name} {
     set points {}
     set f [open $path]
@@ -279,13 +283,28 @@ foreach net_name $nets {
     set port [lindex [$net getBTerms] 0]
     if {$port eq ""} { set port [odb::dbBTerm_create $net flat_ir_feed] }
     set pin [odb::dbBPin_create $port]
+    set squares {}
     foreach point $points {
         lassign $point layer_name x y
         set layer [$tech findLayer $layer_name]
-        set half [expr {[$layer getWidth] / 2}]
         set cx [expr {round($x * $dbu)}]
         set cy [expr {round($y * $dbu)}]
-        odb::dbBox_create $pin $layer [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+        set strap ""
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer} { continue }
+            if {[$box xMin] <= $cx && $cx <= [$box xMax] && [$box yMin] <= $cy && $cy <= [$box yMax]} {
+                set strap $box
+                break
+            }
+        }
+        if {$strap eq ""} {
+            fail "feed point $layer_name ($x, $y) of $net_name lies on no strap"
+            continue
+        }
+        set half [expr {round($feed_height * $dbu / 2)}]
+        set square [list $layer_name [$strap xMin] [expr {$cy - $half}] [$strap xMax] [expr {$cy + $half}]]
+        lappend squares $square
+        odb::dbBox_create $pin $layer {*}[lrange $square 1 end]
     }
     $pin setPlacementStatus FIRM
     set net_volts [expr {[$net getSigType] eq "GROUND" ? 0.0 : $volts}]
@@ -294,9 +313,43 @@ foreach net_name $nets {
         if {[$other getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
     }
     set csv $out_dir/$net_name.voltage.csv
-    if {[catch {analyze_power_grid -net $net_name -voltage_file $csv} message]} {
+    set segments $out_dir/$net_name.current.csv
+    if {[catch {analyze_power_grid -net $net_name -voltage_file $csv -enable_em -em_outfile $segments} message]} {
         fail "analysis of $net_name stopped: $message"
         continue
+    }
+
+    # every feed square must hold a node of the solved grid
+    set feed_layers [lsort -unique [lmap square $squares {lindex $square 0}]]
+    set nodes {}
+    set f [open $segments]
+    gets $f header
+    while {[gets $f line] >= 0} {
+        set fields [split $line ,]
+        foreach {layer_name x y} [lrange $fields 0 5] {
+            set layer_name [string trim $layer_name]
+            if {$layer_name in $feed_layers} {
+                dict lappend nodes [expr {round([string trim $x] * $dbu)}] [expr {round([string trim $y] * $dbu)}]
+            }
+        }
+    }
+    close $f
+    set unfed 0
+    foreach square $squares {
+        lassign $square layer_name x_min y_min x_max y_max
+        set held 0
+        dict for {x ys} $nodes {
+            if {$x < $x_min || $x > $x_max} { continue }
+            foreach y $ys {
+                if {$y >= $y_min && $y <= $y_max} { set held 1; break }
+            }
+            if {$held} { break }
+        }
+        if {!$held} { incr unfed }
+    }
+    puts "flat ir: $net_name fed at [expr {[llength $squares] - $unfed}] of [llength $points] points"
+    if {$unfed > 0} {
+        fail "$unfed of [llength $points] feed points of $net_name hold no node of the solved grid"
     }
     # worst drop over the instances' supply pins: the slices' cells, and the top's own
     set worst(slice) 0.0

@@ -68,6 +68,7 @@ step flat-timing-fails make flat-timing-fails
 step flat-timing-fails-annotation make flat-timing-fails-annotation
 step flat-ir make flat-ir
 step flat-ir-fails make flat-ir-fails
+step flat-ir-fails-feed make flat-ir-fails-feed
 step cell-breakdown make cell-breakdown
 step cell-breakdown-fails make cell-breakdown-fails
 

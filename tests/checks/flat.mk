@@ -50,7 +50,7 @@ flat_ir = FLAT_IR_TOP=$(abspath $(FLAT_IR_TOP)) FLAT_IR_SLICE=$(abspath $(FLAT_I
 	FLAT_IR_TOP_POWER=$(abspath $(FLAT_IR_TOP_POWER)) FLAT_IR_SLICE_POWER=$(abspath $(FLAT_IR_SLICE_POWER)) \
 	FLAT_IR_SLICE_LIMITS=signoff/rmt_slice.limits.toml FLAT_IR_SOURCES=$(FLAT_IR_SOURCES)
 
-.PHONY: flat-ir flat-ir-fails
+.PHONY: flat-ir flat-ir-fails flat-ir-fails-feed
 flat-ir:
 	$(call checks_run,$(flat_ir) FLAT_IR_DIR=$(abspath build/checks/flat_ir) \
 		openroad -no_init -no_splash -threads 1 -exit scripts/checks/flat_ir.tcl,build/checks/flat_ir/flat_ir.log)
@@ -62,3 +62,9 @@ flat-ir-fails:
 		FLAT_IR_CASE=$(CURDIR)/tests/cases/checks_flat_ir_slice_unjoined.tcl \
 		openroad -no_init -no_splash -threads 1 -exit scripts/checks/flat_ir.tcl,build/checks/cases/flat_ir/flat_ir.log)
 	grep -q '^FLAT IR FAIL: .*analysis of VDD stopped' build/checks/cases/flat_ir/flat_ir.log
+
+# The same check must fail when its feed squares are too short to hold a node of the solved grid.
+flat-ir-fails-feed:
+	$(call checks_fail,$(flat_ir) FLAT_IR_NETS=VDD FLAT_IR_FEED_HEIGHT=0.002 FLAT_IR_DIR=$(abspath build/checks/cases/flat_ir_feed) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/checks/flat_ir.tcl,build/checks/cases/flat_ir_feed/flat_ir.log)
+	grep -q '^FLAT IR FAIL: .*feed points of VDD hold no node' build/checks/cases/flat_ir_feed/flat_ir.log
