@@ -57,7 +57,11 @@ Plan review
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, the flat check ``make flat-ir``, and routing with M7 as the top layer. The slice meets its 1.0% (0.898%). The top reads 9.77% on VDD against its 2.0%, and 6.52% in the slices' cells laid out flat against 3.0% (record Make signoff 4). Closer M7 straps take the tracks of the top's wires to the far slices (records Flat IR 1, Flat IR 2, Top route 4). Open.
+     - ``signoff run`` ir at both levels, the flat check ``make flat-ir``, and routing with M7 as the top layer. The
+       slice meets its 1.0%. The top's 9.77% (record Make signoff 4) lies mostly in the M6 pins beside the centres where
+       the command draws each slice's current, and the flat check with every feed point fed passes at the chip's 20 um
+       pitch (record IR breakdown). The top with M7 every 5.4 um is routed and not yet analysed (record Top closure 1).
+       Open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor

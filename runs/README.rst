@@ -516,3 +516,34 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Slice SRAM clock leads
+   * - IR breakdown
+     - top
+     - the command's drop files of Make signoff 4 split by path, and the flat check with every feed point fed at 40 and
+       20 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - IR breakdown: where the top's static drop sits, and the chip grid it needs
+   * - top closure 1, slice
+     - slice
+     - timing ECO with the other wires kept, then a whole sign-off run
+     - +33.6
+     - 0
+     - +8.4
+     - 0
+     - 0 router
+     - 3,302
+     - Top closure 1: the ECO keeps wires, the hclk tree gets a level, M7 every 5.4 um
+   * - top closure 1, top
+     - top
+     - rebuilt from synthesis to its timing ECO (in progress when recorded)
+     - +14.9 (global route, 30 ps margin)
+     - -
+     - -
+     - 0
+     - 0 router (detailed route)
+     - -
+     - Top closure 1: the ECO keeps wires, the hclk tree gets a level, M7 every 5.4 um

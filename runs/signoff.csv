@@ -23,10 +23,10 @@ rmt_slice,core_area_um2,14191.8
 rmt_slice,die_area_um2,14923.6
 rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
-rmt_slice,hold_slack_ns,0.00635
+rmt_slice,hold_slack_ns,0.008411
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,34.8259
-rmt_slice,setup_slack_ns,0.039976
+rmt_slice,power_mw,34.8104
+rmt_slice,setup_slack_ns,0.033627
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18638
-rmt_slice,wire_length_um,277360
+rmt_slice,wire_length_um,277568
