@@ -245,51 +245,73 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
     global_route -end_incremental
 
     # Every other wire is kept, so that the timing that this stage repaired holds at sign-off: laying
-    # every net again moved the top's hold from +5.0 to -9.0 ps (record Make signoff 4). A pin that
-    # loses its access points next to a new cell stops the router (DRT-1231), so the nets of that
-    # cell lose their wires too and the route starts again.
+    # every net again moved the top's hold from +5.0 to -9.0 ps (record Make signoff 4). Two things stop
+    # such a route. A pin that loses its access points next to a new cell stops the router (DRT-1231),
+    # and kept wires that the router does not move, such as the top's clock trunks beside new buffers,
+    # leave violations (165 on the top of record Top closure 1). The nets of that cell, or the nets
+    # named in the violations, then lose their wires too and the route starts again.
     set routed 0
     for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
         set route_log $::env(OBJECTS_DIR)/eco_route_$round.$attempt.log
-        if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
-            set routed 1
-            break
-        }
-        set file [open $route_log]
-        set text [read $file]
-        close $file
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-            error "eco round $round: detailed route stopped: $message"
-        }
-        set inst_name [join [lrange [split $pin /] 0 end-1] /]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-            error "eco round $round: no cell for pin $pin: $message"
-        }
         set cleared {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend cleared [$net getName]
+        if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+            set violations [drt::detailed_route_num_drvs]
+            if {$violations == 0} {
+                set routed 1
+                break
             }
+            set file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+            set text [read $file]
+            close $file
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend cleared $name
+                }
+            }
+            puts "eco round $round: attempt $attempt ended at $violations violations, [llength $cleared] nets in them routed anew"
+            if {![llength $cleared]} {
+                break
+            }
+        } else {
+            set file [open $route_log]
+            set text [read $file]
+            close $file
+            if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+                write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+                error "eco round $round: detailed route stopped: $message"
+            }
+            set inst_name [join [lrange [split $pin /] 0 end-1] /]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+                error "eco round $round: no cell for pin $pin: $message"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend cleared [$net getName]
+                }
+            }
+            puts "eco round $round: attempt $attempt stopped at $pin, [llength $cleared] nets of [$inst getName] routed anew"
         }
-        puts "eco round $round: attempt $attempt stopped at $pin, [llength $cleared] nets of [$inst getName] routed anew"
         global_route -start_incremental
         foreach name $cleared {
             set iterm [lindex [[$block findNet $name] getITerms] 0]
-            $iterm disconnect
-            $iterm connect [$block findNet $name]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect [$block findNet $name]
+            }
         }
         global_route -end_incremental
     }
-    set violations [expr {$routed ? [drt::detailed_route_num_drvs] : -1}]
-    puts "eco round $round: $violations routing violations with the other wires kept"
+    set violations [expr {$routed ? 0 : -1}]
+    puts "eco round $round: route with the other wires kept [expr {$routed ? "clean" : "failed"}]"
 
     # Where that route fails, every net loses its wires and keeps its guide, and the level is laid
     # again along its global route, as before this stage kept wires.

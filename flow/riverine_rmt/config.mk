@@ -106,9 +106,10 @@ export ECO_HOLD_MARGIN = 5
 # Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
 # top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
 export ECO_SLEW_MARGIN = 35
-# The routed level keeps its wires, and a pin that a new cell leaves without access stops the
-# router: the nets of that cell are then routed anew and the route starts again, at most this often.
-export ECO_ROUTE_ATTEMPTS = 6
+# The routed level keeps its wires. A pin that a new cell leaves without access stops the router,
+# and kept wires can leave violations: the nets of that cell, or those in the violations, are then
+# routed anew and the route starts again, at most this often before every net is laid again.
+export ECO_ROUTE_ATTEMPTS = 3
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

@@ -93,8 +93,9 @@ export ECO_ROUNDS = 1
 # on a scan-enable net that the extraction put at 282.5 ps at SS and sign-off at 339.1 ps at FF
 # (record Make signoff 3), 1.41 times the estimate.
 export ECO_SLEW_MARGIN = 35
-# The routed level keeps its wires, and a pin that a new cell leaves without access stops the
-# router: the nets of that cell are then routed anew and the route starts again, at most this often.
+# The routed level keeps its wires. A pin that a new cell leaves without access stops the router,
+# and kept wires can leave violations: the nets of that cell, or those in the violations, are then
+# routed anew and the route starts again, at most this often before every net is laid again.
 export ECO_ROUTE_ATTEMPTS = 6
 # The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off. Built ahead of the
 # parasitics, its cells and the round's repair cells got no global route, and 96 nets stayed without
