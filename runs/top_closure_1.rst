@@ -116,3 +116,11 @@ on ``u_slice2/scan_in[4]``. 1,278 changed nets were routed with every other wire
 the router's third pass on DRT-1231 at ``g_slice[7].u_buffer.cmd_data[61]$_DFF_P_/SE``, an untouched scan flop beside
 new buffers. Its five nets, the scan enable among them, were stripped too, and the second attempt began at 10,668
 violations.
+The second attempt ran the router's passes to its last and stayed at 165 violations from the sixth on: 55 shorts, 54
+spacing, 27 end-of-line keep-out, 8 cut spacing and 18 to recheck, most of them between kept clock trunks
+(``core_clk_regs``, ``clknet_0_hclk_regs``, ``delaynet_0_core_clk``) or the rails and new cells in the strip near y
+241 um. The ECO then laid every net again along its guide (32,186 nets), as it did before it kept wires. The ECO now
+strips the nets that the violations name and routes again before it gives up the kept wires (commit c76cd70, not yet
+run).
+
+Not run yet on this top: its final stage, its sign-off run and the own scripts.
