@@ -123,4 +123,8 @@ spacing, 27 end-of-line keep-out, 8 cut spacing and 18 to recheck, most of them 
 strips the nets that the violations name and routes again before it gives up the kept wires (commit c76cd70, not yet
 run).
 
-Not run yet on this top: its final stage, its sign-off run and the own scripts.
+The laying of every net again began with the same counts as the second attempt (10,668 violations after the first
+pass, 1,346 after the second), so that attempt had in effect routed every net anew too, and the same 165 violations
+were to be expected at its end. It was stopped there. The final stage then ran on the routed top without its ECO, by
+hand with the flow's own steps (``do-6_1_fill`` to ``do-gds`` on ``route.odb``), and that top had a whole sign-off run.
+Its figures are those of a top without a timing ECO.
