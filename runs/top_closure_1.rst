@@ -128,3 +128,48 @@ pass, 1,346 after the second), so that attempt had in effect routed every net an
 were to be expected at its end. It was stopped there. The final stage then ran on the routed top without its ECO, by
 hand with the flow's own steps (``do-6_1_fill`` to ``do-gds`` on ``route.odb``), and that top had a whole sign-off run.
 Its figures are those of a top without a timing ECO.
+
+Sign-off of the top without its ECO
+-----------------------------------
+
+``signoff run signoff/riverine_rmt.toml -j 14`` (without ``--record``, since the top lacks its timing ECO), about 30
+minutes:
+
+.. code-block:: text
+
+   OPEN  ir           fail drop/VDD: 2.8646 % (at most 2), 20.1 mV at u_slice3; drop/VSS: 2.6911 %, 18.8 mV at u_slice5
+   OPEN  clocks       fail slew/func/TT: 95.371 ps (at most 60), g_slice[0].u_buffer.g_pointer_sync[1].u_sync_read.stage1$_DFF_P_/CLK; 11 of 5711 pins over
+   OPEN  electrical   fail slew/func/SS: 43 pins over; worst _25647_/C 0.4037 ns (at most 0.32)
+   OPEN  slack        fail hold/func/FF: -0.014084 ns, u_counters.g_counter[31].value[40] to u_counters.g_counter[3].value[39]/SI; 89 of 13768 endpoints
+   FAIL  record       the figures differ from those recorded for Make signoff 4 (the run was not recorded)
+   figures: power_mw=290.14 setup_slack_ns=0.004492 cell_area_um2=4411.8 die_area_um2=1.4494e+05
+   SIGNOFF FAIL riverine_rmt (not signed off): 26 passed; failed: record; open: ir, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Make signoff 4 (with its ECO)
+     - This run (no ECO)
+   * - setup at SS
+     - -16.4 ps
+     - +4.5 ps
+   * - hold at FF
+     - -13.2 ps (28 endpoints)
+     - -14.1 ps (89 endpoints, scan inputs among the counters)
+   * - worst slew
+     - 462.5 ps on hclk level-2 nets
+     - 403.7 ps on signal nets that no ECO repaired; no clock net over
+   * - clock-pin slew at TT
+     - 69.2 ps, 2 pins (spare flops)
+     - 95.4 ps, 11 pins (a pointer synchronizer's first stage in ``g_slice[0].u_buffer``), not analysed yet
+   * - static drop, VDD and VSS
+     - 9.77%, 9.22% (slices at 53.7 mW)
+     - 2.86%, 2.69% (slices at 34.8 mW, M7 every 5.4 um, feed points every 20 um)
+   * - power
+     - 441.2 mW
+     - 290.1 mW
+
+Setup is met without a timing ECO, so the registered counter events removed the old miss. The hclk tree no longer
+appears among the slew misses. Hold and slew wait for the ECO, and the new clock-pin slew is not analysed. The drop of
+2.86% is still drawn at the slices' pin centres. Not run on this top: the own scripts (flat timing, flat drop, checks).
