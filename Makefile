@@ -57,11 +57,11 @@ inputs_globalplace = build/$(1)/floorplan.key flow/$(1)/config.mk:placement $(wi
 	$(wildcard flow/$(1)/scan.tcl flow/$(1)/place.tcl flow/$(1)/slice_outputs.tcl) flow/common/supplies.tcl flow/common/spares.tcl
 inputs_place = build/$(1)/globalplace.key
 inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock.tcl \
-	flow/$(1)/bus_clock.tcl flow/$(1)/spare_clock.tcl) \
+	flow/$(1)/bus_clock.tcl flow/$(1)/spare_clock.tcl flow/$(1)/register_clock.tcl) \
 	flow/common/gates.tcl constraints/$(1)_flow.sdc $(call inputs_final_views,$(1))
 inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
-inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl $(wildcard flow/$(1)/sram_clock.tcl)
+inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl flow/common/eco_route.tcl $(wildcard flow/$(1)/sram_clock.tcl)
 inputs_final = build/$(1)/eco.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
 # The slice's views are written later in the same make, so the top keys on what they are made from: those of the
 # routed slice from the top's database on. The top's netlist alone is synthesized against the placed slice's views.

@@ -136,96 +136,71 @@ if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
     set clock_misses [::sram_clock::report before $launch]
 }
 
-# At most ECO_ROUNDS rounds: each costs a detailed route of the changed nets.
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || $tuned > 0)} {incr round} {
+# One round: the routed copy that it writes is not the database of this session, so a second
+# round would need a session of its own.
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $tuned == 0} {
+    puts "eco: no miss, the routed level is kept"
+    write_db $::env(RESULTS_DIR)/5_eco.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+    exit
+}
+set round 1
 
-    # cells and connections before repair, or before the clock settings built above
-    remove_fillers
-    set before_round_nets {}
-    if {[llength $before_round] > 0} {
-        lassign $before_round masters connections
-        set before_round {}
-        set before_round_nets 1
-        puts "eco round $round: $tuned SRAM clocks changed"
-    } else {
-        lassign [snapshot] masters connections
-    }
-    set tuned 0
+# cells and connections before repair, or before the clock settings built above
+remove_fillers
+set before_round_nets {}
+if {[llength $before_round] > 0} {
+    lassign $before_round masters connections
+    set before_round_nets 1
+    puts "eco round $round: $tuned SRAM clocks changed"
+} else {
+    lassign [snapshot] masters connections
+}
 
-    # repair
-    # Slew is repaired against a margin where a level sets ECO_SLEW_MARGIN (percent of the limit),
-    # since the repair estimates the nets that it reads from the global route: on the routed slice of
-    # record Make signoff 3 it read 240.0 ps on a scan-enable net where the extraction gave 282.5 ps
-    # at SS and sign-off 339.1 ps at FF, and that net stayed unrepaired.
-    if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
-        set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-    }
-    repair_design_helper
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+# repair
+# Slew is repaired against a margin where a level sets ECO_SLEW_MARGIN (percent of the limit),
+# since the repair estimates the nets that it reads from the global route: on the routed slice of
+# record Make signoff 3 it read 240.0 ps on a scan-enable net where the extraction gave 282.5 ps
+# at SS and sign-off 339.1 ps at FF, and that net stayed unrepaired.
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+    set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+}
+repair_design_helper
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
-    # changed cells
-    set changed {}
-    set moving {}
-    set added 0
-    set resized 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend changed $inst
-            dict set moving $name 1
-            incr added
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-            dict set moving $name 1
-            incr resized
-        }
+# changed cells
+set changed {}
+set moving {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend changed $inst
+        dict set moving $name 1
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set moving $name 1
+        incr resized
     }
-    set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
-    puts "eco round $round: $added cells added, $resized resized, $removed removed"
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+puts "eco round $round: $added cells added, $resized resized, $removed removed"
 
-    # Only the changed cells may move, so every other placed cell is locked around the
-    # legalization and released after it.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+# Only the changed cells may move, so every other placed cell is locked around the
+# legalization and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    global_route -start_incremental
-    # nets that changed before the incremental route began are touched again, so that it routes them
-    if {$round == 1 && [llength $before_round_nets] > 0} {
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} {
-                continue
-            }
-            set name [$net getName]
-            set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-            if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
-                set iterm [lindex [$net getITerms] 0]
-                if {$iterm ne ""} {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Wires of nets whose pins changed, moved or were resized are removed and routed anew.
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
+}
+global_route -start_incremental
+# nets that changed before the incremental route began are touched again, so that it routes them
+if {[llength $before_round_nets] > 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -233,54 +208,108 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
         set name [$net getName]
         set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
         if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
-            dict set touched $name $net
-        }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco round $round: [dict size $touched] nets rerouted"
-    global_route -end_incremental
-
-    # Every other wire is kept, so that the timing that this stage repaired holds at sign-off: laying
-    # every net again moved the top's hold from +5.0 to -9.0 ps (record Make signoff 4). Two things stop
-    # such a route. A pin that loses its access points next to a new cell stops the router (DRT-1231),
-    # and kept wires that the router does not move, such as the top's clock trunks beside new buffers,
-    # leave violations (165 on the top of record Top closure 1). The nets of that cell, or the nets
-    # named in the violations, then lose their wires too and the route starts again.
-    set routed 0
-    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-        set route_log $::env(OBJECTS_DIR)/eco_route_$round.$attempt.log
-        set cleared {}
-        if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
-            set violations [drt::detailed_route_num_drvs]
-            if {$violations == 0} {
-                set routed 1
-                break
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
             }
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of nets whose pins changed, moved or were resized are removed and routed anew.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco round $round: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# Every other wire is kept, so that the timing that this stage repaired holds at sign-off: laying
+# every net again moved the top's hold from +5.0 to -9.0 ps (record Make signoff 4). Each attempt
+# routes in a session of its own from the same legalized copy: a route that stops leaves this
+# session's wires unusable, and the second attempt on the top of record Top closure 1 began with
+# as many violations as a route of every net. A pin without access (DRT-1231) adds the nets of its
+# cell to those routed anew, and a route that ends with violations adds the nets named in them.
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_placed.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+set ::env(ECO_ROUTE_ARGS) $route_args
+set strip {}
+
+proc route_attempt {label names all} {
+    set list_file $::env(OBJECTS_DIR)/eco_strip_$label.txt
+    set file [open $list_file w]
+    puts $file [join $names \n]
+    close $file
+    set ::env(ECO_STRIP) $list_file
+    set ::env(ECO_STRIP_ALL) $all
+    set ::env(ECO_TASK) route
+    set ::env(ECO_STATUS) $::env(OBJECTS_DIR)/eco_status_$label.txt
+    set ::env(ECO_ROUTE_LOG) $::env(OBJECTS_DIR)/eco_route_$label.log
+    file delete -force $::env(ECO_STATUS) $::env(RESULTS_DIR)/5_eco.odb
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(COMMON_DIR)/eco_route.tcl \
+        >@ stdout 2>@ stderr
+    if {![file exists $::env(ECO_STATUS)]} {
+        error "eco: route attempt $label wrote no status"
+    }
+    set file [open $::env(ECO_STATUS)]
+    set status [string trim [read $file]]
+    close $file
+    return $status
+}
+
+set routed 0
+for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+    set status [route_attempt $attempt $strip 0]
+    set more {}
+    switch -- [lindex $status 0] {
+        clean {
+            set routed 1
+            break
+        }
+        violations {
             set file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
             set text [read $file]
             close $file
             foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
                 set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend cleared $name
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name] && $name ni $strip} {
+                    lappend more $name
                 }
             }
-            puts "eco round $round: attempt $attempt ended at $violations violations, [llength $cleared] nets in them routed anew"
-            if {![llength $cleared]} {
-                break
-            }
-        } else {
-            set file [open $route_log]
+            puts "eco round $round: attempt $attempt ended at [lindex $status 1] violations, [llength $more] more nets in them routed anew"
+        }
+        stopped {
+            set file [open $::env(ECO_ROUTE_LOG)]
             set text [read $file]
             close $file
             if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-                write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-                error "eco round $round: detailed route stopped: $message"
+                error "eco round $round: detailed route stopped: [lindex $status 1]"
             }
             set inst_name [join [lrange [split $pin /] 0 end-1] /]
             set inst [$block findInst $inst_name]
@@ -288,84 +317,44 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup_wns < 0 || $hold_wns 
                 set inst [$block findInst [string map {\\ {}} $inst_name]]
             }
             if {$inst eq "NULL"} {
-                write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-                error "eco round $round: no cell for pin $pin: $message"
+                error "eco round $round: no cell for pin $pin"
             }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend cleared [$net getName]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                        && ![dict exists $touched [$net getName]] && [$net getName] ni $strip} {
+                    lappend more [$net getName]
                 }
             }
-            puts "eco round $round: attempt $attempt stopped at $pin, [llength $cleared] nets of [$inst getName] routed anew"
+            puts "eco round $round: attempt $attempt stopped at $pin, [llength $more] more nets of [$inst getName] routed anew"
         }
-        global_route -start_incremental
-        foreach name $cleared {
-            set iterm [lindex [[$block findNet $name] getITerms] 0]
-            if {$iterm ne ""} {
-                $iterm disconnect
-                $iterm connect [$block findNet $name]
-            }
+        default {
+            error "eco round $round: route attempt $attempt: unknown status $status"
         }
-        global_route -end_incremental
     }
-    set violations [expr {$routed ? 0 : -1}]
-    puts "eco round $round: route with the other wires kept [expr {$routed ? "clean" : "failed"}]"
+    if {![llength $more]} {
+        break
+    }
+    lappend strip {*}$more
+}
+puts "eco round $round: route with the other wires kept [expr {$routed ? "clean" : "failed"}]"
 
-    # Where that route fails, every net loses its wires and keeps its guide, and the level is laid
-    # again along its global route, as before this stage kept wires.
-    if {$violations != 0} {
-        puts "eco round $round: WARNING the route that keeps wires failed, every net is routed again"
-        set kept 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr kept
-            }
-        }
-        puts "eco round $round: $kept nets routed again along their guides"
-        if {[catch {detailed_route {*}$route_args} message]} {
-            write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-            error "eco round $round: detailed route stopped: $message"
-        }
-        set violations [drt::detailed_route_num_drvs]
-        puts "eco round $round: $violations routing violations"
-    }
-
-    # A net without guides is left unrouted with no violation, so every signal net must have wires.
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-            lappend unrouted [$net getName]
-        }
-    }
-    if {[llength $unrouted] > 0} {
-        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-        error "eco round $round: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
-    }
-    if {$violations > 0} {
-        write_db $::env(RESULTS_DIR)/5_eco-failed.odb
-        error "eco round $round: $violations routing violations remain, see 5_eco_drc.rpt"
-    }
-
-    # fill and check
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-
-    estimate_parasitics -global_routing
-    extract_timing
-    lassign [report_figures "after round $round"] setup_wns hold_wns
-    set electrical [electrical_misses]
-    puts "eco after round $round: $electrical slew and load misses"
-    if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
-        set clock_misses [::sram_clock::report "after round $round" $launch]
+# Where that route fails, every net loses its wires and keeps its guide, and the level is laid
+# again along its global route, as before this stage kept wires.
+if {!$routed} {
+    puts "eco round $round: WARNING the route that keeps wires failed, every net is routed again"
+    set status [route_attempt all {} 1]
+    if {[lindex $status 0] ne "clean"} {
+        error "eco round $round: the route of every net ended $status, see 5_eco_drc.rpt"
     }
 }
 
-write_db $::env(RESULTS_DIR)/5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+# the routed copy's own figures
+file copy -force $::env(RESULTS_DIR)/5_eco.odb $::env(RESULTS_DIR)/5_eco_extract.odb
+set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/5_eco_extract.odb
+set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco.spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+set ::env(ECO_TASK) report
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(COMMON_DIR)/eco_route.tcl \
+    >@ stdout 2>@ stderr

@@ -1,6 +1,7 @@
-# leaves of the hclk gated tree and far spare flops
+# leaves of the hclk gated tree, far spare flops and far registers of the hclk register tree
 source $::env(BLOCK_DIR)/bus_clock.tcl
 source $::env(BLOCK_DIR)/spare_clock.tcl
+source $::env(BLOCK_DIR)/register_clock.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

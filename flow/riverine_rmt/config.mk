@@ -59,6 +59,10 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export SLICE_OUTPUT_REACH = 20
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+# Slew is repaired to 20% under the limit from placement on. The routed top of record Top closure 1,
+# repaired to the limit on the global-route estimate, read up to 403.7 ps at SS against 320 on 43
+# pins, most of them registers' outputs and scan inputs on long nets in the strip.
+export SLEW_MARGIN = 20
 
 # clock
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
@@ -76,6 +80,9 @@ export BUS_CLOCK_GROUP = 4
 export BUS_CLOCK_SPAN = 40
 # spare flops farther than this (um) from their leaf buffer get a buffer beside them (spare_clock.tcl)
 export SPARE_CLOCK_REACH = 25
+# registers of these leaf nets farther than this (um) from their leaf buffer get a buffer near them (register_clock.tcl)
+export REGS_CLOCK_NETS = clknet_*_hclk_regs
+export REGS_CLOCK_REACH = 25
 export FLOW_SDC = $(SDC_FILE)
 # Repair after the tree and after global route works to 30 ps of setup. The top of record Top
 # sign-off 3, repaired to +0.3 ps at global route, read -47.4 ps at SS in sign-off on a slice output
@@ -96,10 +103,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # eco
-# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the whole top (77 minutes at 12 threads); none runs when the routed level has no miss. Without a
-# round the top of record Top sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
-export ECO_ROUNDS = 1
+# One round of repair on extracted parasitics after detailed routing, with a detailed route of the
+# changed nets; none runs when the routed level has no miss. Without a round the top of record Top
+# sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
 # The round repairs hold to 5 ps, above the -3.9 ps that sign-off read on the top of record Top
 # sign-off 4 after a round to 0 ps.
 export ECO_HOLD_MARGIN = 5
@@ -109,7 +115,7 @@ export ECO_SLEW_MARGIN = 35
 # The routed level keeps its wires. A pin that a new cell leaves without access stops the router,
 # and kept wires can leave violations: the nets of that cell, or those in the violations, are then
 # routed anew and the route starts again, at most this often before every net is laid again.
-export ECO_ROUTE_ATTEMPTS = 3
+export ECO_ROUTE_ATTEMPTS = 4
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

@@ -82,20 +82,20 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # eco
-# Rounds of repair on extracted parasitics after detailed routing, each with a detailed route of
-# the changed nets; none runs when the routed level has no miss. A second round stops in its repair
-# on EST-0104 (inconsistent parasitics state) after the first round's extraction (first start of record
-# Make signoff 4), so the slice takes one, which with the slew margin below left no slew or load miss
-# on its extraction (setup -28.1 ps and hold +6.4 ps there; sign-off read setup +21.8 ps at SS where
-# the stage read -22.8 ps on the slice of record Make signoff 3).
-export ECO_ROUNDS = 1
+# One round of repair on extracted parasitics after detailed routing, with a detailed route of the
+# changed nets; none runs when the routed level has no miss. A second round stopped in its repair on
+# EST-0104 (inconsistent parasitics state) after the first round's extraction (first start of record
+# Make signoff 4). One round with the slew margin below left no slew or load miss on its extraction
+# (setup -28.1 ps and hold +6.4 ps there; sign-off read setup +21.8 ps at SS where the stage read
+# -22.8 ps on the slice of record Make signoff 3).
 # Slew is repaired to 35% under the limit: the repair reads the nets from the global route, 240.0 ps
 # on a scan-enable net that the extraction put at 282.5 ps at SS and sign-off at 339.1 ps at FF
 # (record Make signoff 3), 1.41 times the estimate.
 export ECO_SLEW_MARGIN = 35
 # The routed level keeps its wires. A pin that a new cell leaves without access stops the router,
 # and kept wires can leave violations: the nets of that cell, or those in the violations, are then
-# routed anew and the route starts again, at most this often before every net is laid again.
+# routed anew and the route starts again, at most this often before every net is laid again. The
+# slice's route of record Top closure 1 kept its wires at the first attempt.
 export ECO_ROUTE_ATTEMPTS = 6
 # The SRAM clock tuning (sram_clock.tcl, named by ECO_SRAM_CLOCK_TCL) is left off. Built ahead of the
 # parasitics, its cells and the round's repair cells got no global route, and 96 nets stayed without
