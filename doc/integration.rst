@@ -91,15 +91,14 @@ The die is 300.24 by 482.76 um with the core inset by 0.54 um on every side. Sli
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on M7 only. Each rail has 28 vertical straps, 0.544 um wide, over the whole height (y 0.53 to
-482.23). The VDD straps are centred at x = 2.34 + 10.8n um for n = 0 to 27, and each VSS strap lies 0.8 um west of its VDD strap.
-One more pair at the east edge (VDD at x 297.17, VSS at x 298.00) is split at the top strip, from y 0.91 to 233.78 and from
-y 249.31 to 482.18. The block's grid ends at M7 and leaves M8 and M9 to the chip.
+``VDD`` and ``VSS`` are pins on M7 only. Each rail has 56 vertical straps, 0.544 um wide, over the whole height (y 0.53 to
+482.23). The VDD straps are centred at x = 2.34 + 5.4n um for n = 0 to 55, and each VSS strap lies 0.8 um west of its VDD
+strap. The block's grid ends at M7 and leaves M8 and M9 to the chip.
 
-The static drop is analysed with each rail fed at 348 points on these straps, 12 along each strap: VDD at y = 10 + 40n um and
-VSS at y = 30 + 40n um. The points are committed in the top's sign-off configuration, written from its floorplan
-(``make check-power-sources`` fails when they differ from it). The points are ideal sources, so the drop in the chip's grid down
-to them is not part of the block's figures.
+The static drop is analysed with each rail fed at 1,344 points on these straps, 24 along each strap: VDD at y = 5 + 20n um
+and VSS at y = 15 + 20n um. The points are committed in the top's sign-off configuration, written from its floorplan
+(``make check-power-sources`` fails when they differ from it). The points are ideal sources, so the drop in the chip's grid
+down to them is not part of the block's figures.
 
 The feed points are a requirement on the chip's grid. The block draws about 290 mW on 0.145 mm2 (2.0 W/mm2, 2.86 uA/um2
 on each rail at 0.7 V). Of a 5% static budget per rail the block holds 3%, which leaves the chip 14 mV from the bump to the
@@ -110,8 +109,9 @@ M8 strap crosses an M7 strap of its rail. Each crossing is a feed point. The der
 with narrower M8 straps closer together gives the block more feed points and is equally valid.
 
 The specification's static drop of 3% per rail is shared between the levels, because their drops add: 1.0% inside the slice
-and 2.0% at the top. Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The top's analysis draws each slice's
-power (53.7 mW) at the centres of its M6 pins.
+and 2.0% at the top. Each 256x64 macro is taken at the specification's 3.5 mW. The 64x28 macro is taken at its view's 2.98 mW,
+above the specification's 1.0 mW, because the sign-off command cannot lower a macro's own figure. The top's analysis draws each
+slice's power (34.8 mW) at the centres of its M6 pins.
 
 .. list-table::
    :header-rows: 1

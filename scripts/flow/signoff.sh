@@ -72,5 +72,8 @@ step flat-ir-fails-feed make flat-ir-fails-feed
 step cell-breakdown make cell-breakdown
 step cell-breakdown-fails make cell-breakdown-fails
 
+# hand-off views of A0, the spare-cell map among them
+step handoff-A0 make handoff-A0 HANDOFF_THREADS="$cores"
+
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]
