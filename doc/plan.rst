@@ -296,6 +296,12 @@ Groups of 20 without the span limit left registers spread over up to 44 x 32 um,
 After the tree, the delay chain that the tree builder puts ahead of the ungated register tree is rebuilt with the count and size
 that bring the gated and ungated registers' mean arrivals closest (mean of SS and FF).
 
+At the top, three steps follow the tree builder. Each level-2 net of the gated ``hclk`` tree drives its leaf buffers through
+one more level, in groups of at most 4 within 40 um, and the ``hclk`` register tree gets one buffer at its root to keep the
+balance. A spare flop farther than 25 um from its leaf buffer gets a buffer of its own. A register of the ``hclk`` register
+tree farther than 25 um from its leaf buffer is moved, with its neighbours, behind a buffer near them. That tree is sparse,
+and the builder stood some of its leaf buffers up to 99 um from their registers at the strip's edge (record Top closure 1).
+
 SRAM clocks
 ~~~~~~~~~~~
 
