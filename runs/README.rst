@@ -547,3 +547,25 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router (detailed route)
      - -
      - Top closure 1: the ECO keeps wires, the hclk tree gets a level, M7 every 5.4 um
+   * - top closure 2
+     - top
+     - clock-pin slew read at TT on the top of Top closure 1, a clock tree trial of the far-register buffers, the flat
+       drop check with every point fed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top closure 2: far registers of the hclk register tree, slew margin, one route session an attempt
+   * - IR breakdown 2
+     - top
+     - the command's drop files of the top of Top closure 1 split by path, and the grid solved again with each slice's
+       current along its pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - IR breakdown 2: the rebuilt top's drop comes from the slices' centre draw
