@@ -59,10 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export SLICE_OUTPUT_REACH = 20
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
-# Slew is repaired to 20% under the limit from placement on. The routed top of record Top closure 1,
-# repaired to the limit on the global-route estimate, read up to 403.7 ps at SS against 320 on 43
-# pins, most of them registers' outputs and scan inputs on long nets in the strip.
-export SLEW_MARGIN = 20
+# Slew is repaired to the limit before routing, and the timing ECO repairs it with its own margin.
+# With 20% from placement on, the top of record Make signoff 5 reached global route with setup
+# -54.8 ps on a scan input of a slice and hold -53.8 ps that the repair there could not mend.
 
 # clock
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts.tcl
