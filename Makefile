@@ -213,6 +213,7 @@ include tests/tests.mk
 include scripts/checks/cells.mk
 include scripts/flow/handoff.mk
 include eco/a1.mk
+include eco/a1_eco.mk
 -include tests/checks/checks.mk
 -include tests/checks/flat.mk
 

@@ -1,6 +1,6 @@
 # Revision A1 of the top, a metal-only change of the routed A0 top around the A1 slices. Its
-# sources are the A0 RTL and bench with the patches in eco/ applied by make a1-src (eco/a1.mk).
-# Until the physical ECO has written the A1 layouts under build/a1, only the function group can run.
+# sources are the A0 RTL and bench with the patches in eco/ applied by make a1-src (eco/a1.mk), and
+# its layout and netlists are built by the rules of eco/a1_eco.mk under build/a1/riverine_rmt.
 include = ["signoff/riverine_rmt.limits.toml", "signoff/riverine_rmt.power.toml"]
 design = "designs/riverine_rmt_a1.json"
 patience = 4.0
@@ -11,7 +11,7 @@ synth = "build/a1/riverine_rmt/netlist.v"
 odb = "build/a1/riverine_rmt/final.odb"
 gds = "build/a1/riverine_rmt/final.gds"
 
-# draft for the physical ECO: the routed A0 top is the start, and only wires, vias and fill may change
+# the routed A0 top is the start, and only wires and vias may change
 [frozen]
 start = "build/riverine_rmt/final.odb"
 keep = ["base_layers", "pins", "outline"]

@@ -1,6 +1,6 @@
 # Revision A1 of the slice, a metal-only change of the routed A0 slice. Its sources are the A0
-# RTL and bench with the patches in eco/ applied by make a1-src (eco/a1.mk). Until the physical
-# ECO has written the A1 layout under build/a1/rmt_slice, only the function group can run.
+# RTL and bench with the patches in eco/ applied by make a1-src (eco/a1.mk), and its layout and
+# netlists are built by the rules of eco/a1_eco.mk under build/a1/rmt_slice.
 include = "signoff/rmt_slice.limits.toml"
 design = "designs/rmt_slice_a1.json"
 patience = 3.0
@@ -11,7 +11,7 @@ synth = "build/a1/rmt_slice/netlist.v"
 odb = "build/a1/rmt_slice/final.odb"
 gds = "build/a1/rmt_slice/final.gds"
 
-# draft for the physical ECO: the routed A0 slice is the start, and only wires, vias and fill may change
+# the routed A0 slice is the start, and only wires and vias may change
 [frozen]
 start = "build/rmt_slice/final.odb"
 keep = ["base_layers", "pins", "outline"]

@@ -75,5 +75,18 @@ step cell-breakdown-fails make cell-breakdown-fails
 # hand-off views of A0, the spare-cell map among them
 step handoff-A0 make handoff-A0 HANDOFF_THREADS="$cores"
 
+# revision A1 on the routed A0 levels, then its sign-off, spare count, layer comparison and hand-off
+# views. Neither A1 level is judged when its ECO stops, since its databases would be older ones.
+step a1-flow make a1-eco build/a1/rmt_slice/netlist.v build/a1/riverine_rmt/netlist.v A1_THREADS="$cores"
+if [[ $failed != *a1-flow* ]]; then
+    step rmt_slice_a1 verdict rmt_slice_a1 "$cores"
+    step riverine_rmt_a1 verdict riverine_rmt_a1 "$cores"
+    step a1-spares make a1-spares A1_THREADS="$cores"
+    step a1-spares-fails make a1-spares-fails A1_THREADS="$cores"
+    step a1-layers make a1-layers
+    step handoff-A1 make handoff-A1 HANDOFF_THREADS="$cores"
+fi
+step a1-bench-fails make a1-bench-fails
+
 echo "signoff: failed:${failed:- none} after $(((SECONDS - start) / 60)) min"
 [ -z "$failed" ]
