@@ -467,6 +467,11 @@ for {set attempt 1} {1} {incr attempt} {
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
         }
+        # Clock nets keep their wires, and the other net of such a violation moves. Their tapered
+        # routing under a non-default rule cannot be copied back into the database.
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $changed $name]} {
+            continue
+        }
         lappend pending $name
         if {![dict exists $changed $name]} {
             lappend fresh $name
