@@ -259,7 +259,26 @@ write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_placed.sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
 set ::env(ECO_ROUTE_ARGS) $route_args
+
+# The router stopped on DRT-1231 at a scan enable pin of an untouched flop beside new cells in each
+# of three such routes of the top (records Top closure 1 and Make signoff 5). Where a level names
+# pins in ECO_STRIP_PINS, every net on such a pin is routed anew from the first attempt on.
 set strip {}
+if {[env_var_exists_and_non_empty ECO_STRIP_PINS]} {
+    set found {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $::env(ECO_STRIP_PINS)} {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                    dict set found [$net getName] 1
+                }
+            }
+        }
+    }
+    set strip [dict keys $found]
+    puts "eco round $round: [llength $strip] nets on pins $::env(ECO_STRIP_PINS) routed anew too"
+}
 
 proc route_attempt {label names all} {
     set list_file $::env(OBJECTS_DIR)/eco_strip_$label.txt

@@ -115,6 +115,9 @@ export ECO_SLEW_MARGIN = 35
 # and kept wires can leave violations: the nets of that cell, or those in the violations, are then
 # routed anew and the route starts again, at most this often before every net is laid again.
 export ECO_ROUTE_ATTEMPTS = 4
+# Each route that stopped on a pin without access stopped at a flop's scan enable (records Top
+# closure 1 and Make signoff 5), so the scan enable nets are routed anew from the first attempt on.
+export ECO_STRIP_PINS = SE
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
