@@ -569,3 +569,33 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - IR breakdown 2: the rebuilt top's drop comes from the slices' centre draw
+   * - Make signoff 5, slice
+     - slice
+     - from a clean checkout to its whole sign-off run, lock check included
+     - +33.6
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 DRC
+     - 3,302
+     - Make signoff 5: the slice signs off again from a clean checkout; the top's ECO needs its scan enables routed anew
+   * - Make signoff 5, top
+     - top
+     - second start to detailed route, timing ECO by hand (clean route with the other wires kept), final stage by hand
+     - +32.3 (global route, 30 ps margin); -28.5 (ECO's own extraction after its round)
+     - -
+     - -7.8 (ECO's own extraction)
+     - 0
+     - 0 router (detailed route and ECO)
+     - -
+     - Make signoff 5: the slice signs off again from a clean checkout; the top's ECO needs its scan enables routed anew
+   * - A1 ECO 1
+     - both
+     - revision A1 from spare cells on the A0 databases of Top closure 1, with sign-off runs
+     - slice +33.8, top -2.8
+     - -
+     - slice +8.3
+     - -
+     - slice clean
+     - -
+     - A1 ECO 1: both changes built from spare cells on the routed A0 levels
