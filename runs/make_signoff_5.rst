@@ -110,3 +110,6 @@ fourth attempt; the present script does not, which is a listed miss.
 
 Not run in this record: the own scripts and hand-off views on this top, the A1 top, and a start from a clean
 checkout that reaches the end.
+
+The routed top after its ECO and final stage (``make picture-riverine_rmt``, ``runs/make_signoff_5_top.png``): eight
+slices in one column with the strip between slices 3 and 4, and the top's M7 wiring over them.
