@@ -95,8 +95,25 @@ The route with the other wires kept was clean at its first attempt (43 minutes i
 stripping the scan enable nets removed the stops on pins without access. The ECO's own figures after the round are
 not those that its repair reached: setup, hold and slew read about as before it. The 357 scan enable nets and the
 changed nets were routed anew after the repair had read their old wires, and the figures after the round were not
-analysed further in this session. The final stage and a whole sign-off run of the top then ran by hand on this
-database; their results are not part of this record as committed.
+analysed further in this session. The final stage (``do-6_1_fill`` to ``do-gds``) and a whole sign-off run of the top
+(``signoff run signoff/riverine_rmt.toml -j 14 --record``, about 30 minutes) then ran by hand on this database.
+
+.. code-block:: text
+
+   fail slew/func/SS: 12 pins over; worst _25263_/B1 0.3241 ns (at most 0.32)
+   fail slew/func/FF: 42 pins over; worst _25263_/B1 0.3543 ns (at most 0.32)
+   fail output_setup/func/SS: -0.000768 ns (at least 0), u_slice1/scan_out[5] to scan_out[11]
+   fail hold/func/FF: -0.007805 ns (at least 0), g_slice[5].u_buffer.g_word[1].word[64]$_DFF_P_/QN to g_slice[5].u_buffer.g_word[2].word[64]$_DFF_P_/SI; 39 of 13768 endpoints miss
+   fail drop/VDD: 2.8646 % (at most 2), 20.1 mV at u_slice3
+   fail drop/VSS: 2.6911 %, 18.8 mV at u_slice5
+   fail pending/*: nothing fails under the pending row riverine_rmt:clocks: remove the row
+   figures: power_mw=290.06 setup_slack_ns=-0.000768 hold_slack_ns=-0.007805 cell_area_um2=4455.2 die_area_um2=1.4494e+05
+   SIGNOFF FAIL riverine_rmt (not signed off): 26 passed; failed: clocks; open: ir, slack, electrical
+
+Every clock pin now meets the clock checks, so the far-register buffers removed the clock-pin slew of Top closure 1,
+and the row of that item was removed. Against Top closure 1 without its ECO, hold moved from -14.1 ps on 89
+endpoints to -7.8 ps on 39, and slew from 43 pins at SS (403.7 ps) to 12 (324.1 ps). Setup misses by 0.8 ps on one
+scan output. The drop is the command's centre draw (record IR breakdown 2).
 
 Revision A1 of the slice
 ------------------------
