@@ -2,19 +2,19 @@ name,figure,value
 riverine_rmt,bench_headers_per_cycle,7.5
 riverine_rmt,bench_latency_cycles,7
 riverine_rmt,bench_latency_spread_cycles,0
-riverine_rmt,cell_area_um2,4645.55
+riverine_rmt,cell_area_um2,4455.21
 riverine_rmt,core_area_um2,144099
 riverine_rmt,die_area_um2,144944
 riverine_rmt,excepted_endpoints,3016
 riverine_rmt,exceptions,14
-riverine_rmt,hold_slack_ns,-0.013217
+riverine_rmt,hold_slack_ns,-0.007805
 riverine_rmt,max_delays_ns,0.943
 riverine_rmt,period_ns,0.943
-riverine_rmt,power_mw,441.236
-riverine_rmt,setup_slack_ns,-0.016395
-riverine_rmt,synth_cells,19767
-riverine_rmt,timed_endpoints,31514
-riverine_rmt,wire_length_um,363204
+riverine_rmt,power_mw,290.063
+riverine_rmt,setup_slack_ns,-0.000768
+riverine_rmt,synth_cells,19518
+riverine_rmt,timed_endpoints,31570
+riverine_rmt,wire_length_um,364100
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
