@@ -102,6 +102,15 @@ if {$tuned > 0} {
 } else {
     extract_timing
 }
+
+# Port budgets count from a register at the mean clock arrival, which sign-off picks on the extracted
+# tree. Where a level sets ECO_REREAD_SDC, its constraints are read again over the extraction, so
+# that repair chases the paths that sign-off reads.
+if {[env_var_exists_and_non_empty ECO_REREAD_SDC]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
 lassign [report_figures "before"] setup_wns hold_wns
 
 set setup_margin 5

@@ -9,6 +9,11 @@ if {$::env(ECO_TASK) eq "report"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
     }
+    if {[env_var_exists_and_non_empty ECO_REREAD_SDC]} {
+        set ::clock_tree_built 1
+        read_sdc $::env(FLOW_SDC)
+        set_propagated_clock [all_clocks]
+    }
     puts [format "eco after round 1: setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
         [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]

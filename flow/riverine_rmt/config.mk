@@ -105,9 +105,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # One round of repair on extracted parasitics after detailed routing, with a detailed route of the
 # changed nets; none runs when the routed level has no miss. Without a round the top of record Top
 # sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
-# The round repairs hold to 5 ps, above the -3.9 ps that sign-off read on the top of record Top
-# sign-off 4 after a round to 0 ps.
-export ECO_HOLD_MARGIN = 5
+# The round repairs hold to 15 ps. The route that keeps wires still lays neighbours again where it
+# mends violations, and on the top of record Make signoff 5 a scan hop repaired to +6.0 ps read
+# -7.8 ps at sign-off once its wire had been laid again shorter (12.8 fF of load down to 7.7 fF).
+export ECO_HOLD_MARGIN = 15
+# The port budgets' reference registers are chosen again on the extracted tree, as sign-off chooses
+# them. With those of the placed tree, the same top read setup -28.5 ps at ahb_hrdata[9] against a
+# reference 32 ps later than sign-off's, and -1.6 ps once the constraints were read again.
+export ECO_REREAD_SDC = 1
 # Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
 # top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
 export ECO_SLEW_MARGIN = 35

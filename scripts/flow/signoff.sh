@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds every level to GDS, runs the sign-off command on each and the project's own scripts on the
-# routed layouts. The slice's sign-off runs on a few cores while the top is placed and routed, since
-# it reads only the slice; the top's runs once the top is built, on all cores.
+# routed layouts. The slice's sign-off, and its revision A1 with that sign-off, run on a few cores
+# while the top is placed and routed, since they read only the slice. The top's A1 is built beside
+# the top's sign-off and own scripts.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 mkdir -p build/signoff_all
@@ -34,33 +35,50 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 build/signoff_all/$level.out | grep -q '^SIGNOFF PASS'
 }
 
-# the slice to GDS and its views, then its sign-off beside the top's flow; a level whose flow stops
-# is not judged, since its database would be an older one
+# the slice to GDS and its views, then its sign-off and its revision A1 beside the top's flow; a
+# level whose flow stops is not judged, since its database would be an older one
 step rmt_slice-flow make build/rmt_slice/final.odb build/rmt_slice/views/rmt_slice.lef
 slice_pid=""
 if [[ $failed != *rmt_slice-flow* ]]; then
-    step rmt_slice verdict rmt_slice "$side_cores" > build/signoff_all/rmt_slice.step 2>&1 &
+    (
+        step rmt_slice verdict rmt_slice "$side_cores"
+        step a1-slice-flow make build/a1/rmt_slice/final.odb build/a1/rmt_slice/views/rmt_slice.lef \
+            build/a1/rmt_slice/netlist.v A1_THREADS="$side_cores"
+        [[ $failed == *a1-slice-flow* ]] || step rmt_slice_a1 verdict rmt_slice_a1 "$side_cores"
+    ) > build/signoff_all/rmt_slice.step 2>&1 &
     slice_pid=$!
 fi
 
-# the top to GDS, then its sign-off
+# the top to GDS
 [[ $failed == *rmt_slice-flow* ]] || step riverine_rmt-flow make build/riverine_rmt/final.odb build/riverine_rmt/power.toml
 if [ -n "$slice_pid" ]; then
     wait $slice_pid || true
     cat build/signoff_all/rmt_slice.step
-    grep -q "^signoff: PASS rmt_slice " build/signoff_all/rmt_slice.step || failed="$failed rmt_slice"
+    for name in rmt_slice a1-slice-flow rmt_slice_a1; do
+        grep -q "^signoff: PASS $name " build/signoff_all/rmt_slice.step || failed="$failed $name"
+    done
 fi
-if [[ $failed == *-flow* ]]; then
+if [[ $failed == *rmt_slice-flow* || $failed == *riverine_rmt-flow* ]]; then
     echo "signoff: failed:$failed after $(((SECONDS - start) / 60)) min"
     exit 1
 fi
+
+# the top's A1 beside its sign-off and own scripts
+top_a1_pid=""
+if [[ $failed != *a1-slice-flow* ]]; then
+    step a1-top-flow make build/a1/riverine_rmt/final.odb build/a1/riverine_rmt/netlist.v A1_THREADS="$side_cores" \
+        > build/signoff_all/riverine_rmt_a1.step 2>&1 &
+    top_a1_pid=$!
+fi
+top_cores=$((cores > side_cores + 2 ? cores - side_cores : cores))
+
 # the committed feed points against those of the top's floorplan, ahead of its static drop analysis
 step power-sources make check-power-sources
-step riverine_rmt verdict riverine_rmt "$cores"
+step riverine_rmt verdict riverine_rmt "$top_cores"
 
 # the project's own scripts on the routed levels
-step checks make checks CHECKS_STAGE=final NUM_CORES="$cores"
-step checks-fails make checks-fails CHECKS_STAGE=final NUM_CORES="$cores"
+step checks make checks CHECKS_STAGE=final NUM_CORES="$top_cores"
+step checks-fails make checks-fails CHECKS_STAGE=final NUM_CORES="$top_cores"
 step floorplan make check-floorplan FLOORPLAN_STAGE=final CHECK_ROUTED=1
 step xprop make xprop
 step flat-timing make flat-timing
@@ -73,13 +91,16 @@ step cell-breakdown make cell-breakdown
 step cell-breakdown-fails make cell-breakdown-fails
 
 # hand-off views of A0, the spare-cell map among them
-step handoff-A0 make handoff-A0 HANDOFF_THREADS="$cores"
+step handoff-A0 make handoff-A0 HANDOFF_THREADS="$top_cores"
 
-# revision A1 on the routed A0 levels, then its sign-off, spare count, layer comparison and hand-off
-# views. Neither A1 level is judged when its ECO stops, since its databases would be older ones.
-step a1-flow make a1-eco build/a1/rmt_slice/netlist.v build/a1/riverine_rmt/netlist.v A1_THREADS="$cores"
-if [[ $failed != *a1-flow* ]]; then
-    step rmt_slice_a1 verdict rmt_slice_a1 "$cores"
+# revision A1's sign-off of the top, spare count, layer comparison and hand-off views. Neither A1
+# level is judged when its ECO stops, since its databases would be older ones.
+if [ -n "$top_a1_pid" ]; then
+    wait $top_a1_pid || true
+    cat build/signoff_all/riverine_rmt_a1.step
+    grep -q "^signoff: PASS a1-top-flow " build/signoff_all/riverine_rmt_a1.step || failed="$failed a1-top-flow"
+fi
+if [[ $failed != *a1-*-flow* ]]; then
     step riverine_rmt_a1 verdict riverine_rmt_a1 "$cores"
     step a1-spares make a1-spares A1_THREADS="$cores"
     step a1-spares-fails make a1-spares-fails A1_THREADS="$cores"
