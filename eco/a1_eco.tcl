@@ -391,6 +391,34 @@ proc touching {report {among {}}} {
     return $found
 }
 
+# the pin of a router's log that had no access point (DRT-1231), with its net and the other signal
+# nets of its cell, where a clock net keeps its wires unless the pin is on it
+proc stopped_at {text} {
+    global block
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        return {}
+    }
+    set name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "a1 eco: no cell for pin $pin"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] ne "CLOCK" || [[$iterm getMTerm] getName] eq [lindex [split $pin /] end]} {
+            lappend nets [$net getName]
+        }
+    }
+    return [list $pin $nets]
+}
+
 # The router runs in a session of its own, read from DEF, where every other net is held as special
 # wiring: the detailed router otherwise rips up and lays again the wires of its neighbours. The nets
 # that it routes lose their wires first. A pin that the held wires leave without access stops the
@@ -398,12 +426,18 @@ proc touching {report {among {}}} {
 # The router does not hold corner spacing and end-of-line keep-out against special wiring, so the
 # routed level is checked by the router's own rules, and the next attempt routes again only the nets
 # of each violation, held nets included, while every net routed clean keeps its new wires.
+# These attempts did not converge on the slice of record Make signoff 5: each one left new corner
+# spacing violations beside the wires that it had moved, and 3 of them took 8 minutes, laid 9 other
+# nets anew and still left 5 violations. The level is therefore routed whole, as the timing ECO
+# routes it, after A1_ROUTE_ATTEMPTS held attempts, none by default.
 set ::env(A1_ROUTE_DEF) $::env(OBJECTS_DIR)/a1_patched.def
 set ::env(A1_ROUTE_NETS) $::env(OBJECTS_DIR)/a1_nets.txt
 set ::env(A1_ROUTED_DEF) $::env(OBJECTS_DIR)/a1_routed.def
-set attempts [expr {[info exists ::env(A1_ROUTE_ATTEMPTS)] ? $::env(A1_ROUTE_ATTEMPTS) : 12}]
-set pending [dict keys $changed]
-for {set attempt 1} {1} {incr attempt} {
+set attempts [expr {[info exists ::env(A1_ROUTE_ATTEMPTS)] ? $::env(A1_ROUTE_ATTEMPTS) : 0}]
+set patched [dict keys $changed]
+set pending $patched
+set whole [expr {$attempts == 0}]
+for {set attempt 1} {!$whole} {incr attempt} {
     set names [open $::env(A1_ROUTE_NETS) w]
     foreach name $pending {
         set net [$block findNet $name]
@@ -423,20 +457,9 @@ for {set attempt 1} {1} {incr attempt} {
         set text [read $handle]
         close $handle
         set again $pending
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} [join [lrange [split $pin /] 0 end-1] /]]]
-            }
-            if {$inst eq "NULL"} {
-                error "a1 eco: no cell for pin $pin"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    lappend again [$net getName]
-                }
-            }
+        if {[llength [set stop [stopped_at $text]]]} {
+            lassign $stop pin nets
+            lappend again {*}$nets
             utl::report "a1 eco: route attempt $attempt stopped at $pin"
         } elseif {[regexp {a1 route: [1-9]\d* routing violations} $text]} {
             # violations against held wires, which the router cannot move
@@ -479,20 +502,90 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     if {$attempt >= $attempts || ![llength $pending]} {
-        write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-        error "a1 eco: the changed nets are not routed clean after $attempt attempts, see $::env(REPORTS_DIR)"
+        utl::report "a1 eco: the changed nets are not routed clean after $attempt attempts with the other wires held"
+        set whole 1
+        break
     }
     utl::report "a1 eco: attempt [expr {$attempt + 1}] routes [llength $pending] nets, [llength $fresh] of them held until now:\
         [join $pending {, }]"
 }
-
-# every changed net with two pins or more must have wires
+set relaid {}
 foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-        error "a1 eco: net $name has no wires"
+    if {$name ni $patched} {
+        lappend relaid $name
     }
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-utl::report "a1 eco: spare cells used by change $a1_change: [llength $used] ([join $used {, }]), [dict size $changed] nets routed"
+if {!$whole} {
+    # every changed net with two pins or more must have wires
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            error "a1 eco: net $name has no wires"
+        }
+    }
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+    # Every net gets its guides from a global route of the level with the flow's layer adjustments,
+    # which takes 20 seconds and leaves every wire in place. An incremental global route, read from
+    # the final database, rerouted none of the patch's nets (GRT-0009), and its new nets stayed unrouted.
+    foreach name $patched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach variable {FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            source $::env($variable)
+        }
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt -congestion_iterations 30
+
+    # The patch's nets and those of the last violations lose their wires, and every other net keeps
+    # its wires as ordinary routing, which the router moves only where it must. The router computes no
+    # access to the pins of nets that are routed already, and it stops (DRT-1231) when it rips up such
+    # a net beside the new wires, as on a scan enable pin of the slice. The nets of that pin's cell then
+    # lose their wires too, and the route starts again from the same database.
+    set ::env(A1_PATCHED_NETS) $::env(OBJECTS_DIR)/a1_patched_nets.txt
+    set names [open $::env(A1_PATCHED_NETS) w]
+    puts $names [join $patched "\n"]
+    close $names
+    set ::env(A1_RELAID) $::env(OBJECTS_DIR)/a1_relaid.txt
+    set ::env(A1_WHOLE_ODB) $::env(OBJECTS_DIR)/a1_whole.odb
+    write_db $::env(A1_WHOLE_ODB)
+    set strip [lsort -unique [concat $patched $pending]]
+    set start [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+        set names [open $::env(A1_ROUTE_NETS) w]
+        puts $names [join $strip "\n"]
+        close $names
+        file delete $::env(RESULTS_DIR)/6_1_fill.odb
+        set log $::env(LOG_DIR)/a1_route_whole_$attempt.log
+        if {![catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+                [file dirname [info script]]/a1_route.tcl |& tee $log >@ stdout}]
+                && [file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
+            break
+        }
+        set handle [open $log]
+        set stop [stopped_at [read $handle]]
+        close $handle
+        if {![llength $stop] || $attempt >= 4} {
+            error "a1 eco: the route of the whole level failed, see $log"
+        }
+        lassign $stop pin nets
+        lappend strip {*}$nets
+        set strip [lsort -unique $strip]
+        utl::report "a1 eco: the route of the whole level stopped at $pin, its cell's nets lose their wires too:\
+            [join $nets {, }]"
+    }
+    set handle [open $::env(A1_RELAID)]
+    set relaid [lsort -unique [concat $relaid [split [string trim [read $handle]] "\n"]]]
+    close $handle
+    utl::report "a1 eco: the whole level routed clean in [expr {([clock seconds] - $start) / 60}] minutes"
+}
+
+utl::report "a1 eco: [llength $relaid] nets besides the [llength $patched] of the patch got new wires:\
+    [join [lrange $relaid 0 19] {, }][expr {[llength $relaid] > 20 ? ", ..." : ""}]"
+utl::report "a1 eco: spare cells used by change $a1_change: [llength $used] ([join $used {, }]),\
+    [expr {[llength $patched] + [llength $relaid]}] nets routed"

@@ -1,5 +1,107 @@
 # Router session of eco/a1_eco.tcl: the changed nets are routed among the other nets, which are held
-# as special wiring with exactly the shapes that they have.
+# as special wiring with exactly the shapes that they have, or with A1_WHOLE_ODB set, in the whole
+# level, where the other nets keep their wires as ordinary routing.
+set route_args {}
+foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend route_args $option $::env($variable)
+    }
+}
+
+proc read_names {path} {
+    set handle [open $path]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $names
+}
+
+set path [odb::new_dbWirePath]
+set item [odb::new_dbWirePathShape]
+
+# shapes and vias of a net's wire
+proc wire_shapes {net} {
+    global path item
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list [$via getName] {*}[$shape getViaXY]]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    return [lsort $shapes]
+}
+
+# The router may move a neighbour's wire here where it must, so every net's wire is compared
+# before and after, and the nets other than those of the patch that changed are reported.
+if {[info exists ::env(A1_WHOLE_ODB)]} {
+    read_db $::env(A1_WHOLE_ODB)
+    set block [ord::get_db_block]
+    set before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before [$net getName] [wire_shapes $net]
+        }
+    }
+    set stripped 0
+    foreach name [read_names $::env(A1_ROUTE_NETS)] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stripped
+        }
+    }
+    utl::report "a1 route: $stripped nets lose their wires in the whole level"
+
+    detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/a1_whole_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    utl::report "a1 route: $violations routing violations"
+
+    # a net without guides is left unrouted with no violation
+    set unrouted {}
+    set relaid {}
+    set patched [read_names $::env(A1_PATCHED_NETS)]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+        if {$name ni $patched && [wire_shapes $net] ne [dict get $before $name]} {
+            lappend relaid $name
+        }
+    }
+    set handle [open $::env(A1_RELAID) w]
+    puts $handle [join $relaid "\n"]
+    close $handle
+    utl::report "a1 route: [llength $relaid] nets besides those of the patch got new wires"
+    if {[llength $unrouted]} {
+        error "a1 route: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
+    }
+    if {$violations != 0} {
+        error "a1 route: $violations routing violations, see $::env(REPORTS_DIR)/a1_whole_drc.rpt"
+    }
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+}
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
@@ -23,11 +125,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 set changed {}
-set handle [open $::env(A1_ROUTE_NETS)]
-foreach name [split [string trim [read $handle]] "\n"] {
+foreach name [read_names $::env(A1_ROUTE_NETS)] {
     dict set changed $name 1
 }
-close $handle
 
 # Patches (RECT) are not shapes of the path iterator, so they are read from the DEF.
 set patches {}
@@ -89,8 +189,6 @@ utl::report [format "a1 route: window (%.2f, %.2f) to (%.2f, %.2f) um" [expr {$w
 
 set held 0
 set boxes 0
-set path [odb::new_dbWirePath]
-set item [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
         continue
@@ -207,14 +305,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt
 # A violation against held wires, which the router cannot move, lasts through every later iteration,
 # so the route stops after 8, and the session before routes the held nets involved anew. On the top
 # of revision A1 such a route spent 30 minutes in 20 iterations at 3 violations.
-set route_args [list -output_drc $::env(REPORTS_DIR)/a1_route_drc.rpt -verbose 1 -droute_end_iter 8]
-foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        lappend route_args $option $::env($variable)
-    }
-}
-detailed_route {*}$route_args
+detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/a1_route_drc.rpt -verbose 1 -droute_end_iter 8
 set violations [drt::detailed_route_num_drvs]
 utl::report "a1 route: $violations routing violations"
 
