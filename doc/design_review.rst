@@ -42,26 +42,22 @@ Plan review
      - Delaying the SRAM clocks made every SRAM input about 20 ps short of hold at FF.
      - serious
      - Each SRAM clock pin has a buffer of its own on the register-tree tap that puts it 25 ps (FF) ahead of its launching registers at the clock tree step.
-     - ``make sram-hold`` on the signed-off slice: every SRAM input holds at FF (worst +33.3 ps) with routed leads of 36.5 to 57.7 ps (record Slice SRAM clock leads). Three attempts to hold the leads to 20 to 30 ps on the routed slice failed (records Slice sign-off 2, Slice SRAM clock leads, Slice sign-off 5), so the plan sets no lead range.
+     - ``make sram-hold``: every SRAM input holds at FF on the signed-off slice (record Slice SRAM clock leads). Three attempts to hold the leads to 20 to 30 ps failed (records Slice sign-off 2, Slice SRAM clock leads, Slice sign-off 5), so the plan sets no lead range.
    * - R6
      - Letting any overriding masked hit win needs a second 16-way priority select, well over the 30 spare gates of a metal-only change.
      - serious
      - Change 1 is read as the lowest masked hit winning over an exact hit when its own override flag is set. A0 carries that flag to the merge stage.
-     - bench run ``test=lookup`` (A0 reading), A1 bench cases and equivalence proof (not built yet)
+     - bench run ``test=lookup`` (A0), the A1 bench on the patched sources and ``make a1-bench-fails``, and the equivalence check of the A1 sign-off runs
    * - R7
      - A spare grid of 35 um cannot land in all three 14 um pin channels, leaving points over 40 um from a spare.
      - serious
      - Clusters placed by region, one in each pin channel.
-     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on the placed slice (3.94%, worst point 21.5 um from a spare flop), on the routed slice (3.45%, 21.6 um, record Slice sign-off 2), in a trial on the placed top (3.92%, 20.6 um), and on the routed top (3.49%, 20.7 um, record Top sign-off 1; 3.47%, 20.7 um, record Top sign-off 2).
+     - spare-cell script (``make check-spares-rmt_slice``, ``check-spares-riverine_rmt``), seen to fail with a cluster removed (``make check-spares-fails``). It passes on both routed levels (records Slice sign-off 2, Top sign-off 2).
    * - R8
      - A top grid on M8 and M9 collided with the chip's own grid.
      - serious
      - The top's grid ends at M7, whose straps are the supply pins, fed at the chip grid's M8 pitch.
-     - ``signoff run`` ir at both levels, the flat check ``make flat-ir``, and routing with M7 as the top layer. The
-       slice meets its 1.0%. The top's 9.77% (record Make signoff 4) lies mostly in the M6 pins beside the centres where
-       the command draws each slice's current, and the flat check with every feed point fed passes at the chip's 20 um
-       pitch (record IR breakdown). The top with M7 every 5.4 um is routed and not yet analysed (record Top closure 1).
-       Open.
+     - ``signoff run`` ir at both levels and the flat check ``make flat-ir``. The slice meets its 1.0%. At the top the command's figure is held up by its draw at the slices' pin centres (record IR breakdown 2), a 'tool:' row for which the flat check stands in. Open.
    * - R9
      - Four slice chains of at most 1,000 flops overflow at 16 masked entries.
      - minor
@@ -91,7 +87,7 @@ Plan review
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
      - Views are written from an SDC without it, one corner per session, from the routed slice and its extraction.
-     - ``make flat-timing``, with its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation``. The gap is gone on the signed-off slice (record Flat timing 3). With 30 ps more hold margin at the slices' clock pins, flat hold reads the top's own figure, both -13.2 ps at FF on the top's own input paths (record Make signoff 4). Open until a flat run passes.
+     - ``make flat-timing``, with its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation``. The gap is gone on the signed-off slice (record Flat timing 3). Open until a flat run passes.
 
 Second review cases
 -------------------

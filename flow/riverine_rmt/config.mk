@@ -109,10 +109,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # mends violations, and on the top of record Make signoff 5 a scan hop repaired to +6.0 ps read
 # -7.8 ps at sign-off once its wire had been laid again shorter (12.8 fF of load down to 7.7 fF).
 export ECO_HOLD_MARGIN = 15
-# The port budgets' reference registers are chosen again on the extracted tree, as sign-off chooses
-# them. With those of the placed tree, the same top read setup -28.5 ps at ahb_hrdata[9] against a
-# reference 32 ps later than sign-off's, and -1.6 ps once the constraints were read again.
-export ECO_REREAD_SDC = 1
+# The port budgets' reference registers are those of the placed tree, which sign-off chooses again on
+# the extracted one: the same top read setup -28.5 ps at ahb_hrdata[9] here and -0.8 ps at sign-off.
+# With the constraints read again over the extraction (ECO_REREAD_SDC), the setup repair of the first
+# start of record Make signoff 6 removed a buffer on a slice output and the global router stopped on
+# the merged net (GRT-0013), so the top leaves them as they are.
 # Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
 # top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
 export ECO_SLEW_MARGIN = 35
