@@ -175,7 +175,9 @@ if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
     set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 }
 repair_design_helper
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set setup_args [list -setup_margin $setup_margin -repair_tns 100 -verbose]
+append_env_var setup_args ECO_SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+repair_timing -setup {*}$setup_args
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # changed cells

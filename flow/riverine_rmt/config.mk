@@ -114,6 +114,9 @@ export ECO_HOLD_MARGIN = 15
 # With the constraints read again over the extraction (ECO_REREAD_SDC), the setup repair of the first
 # start of record Make signoff 6 removed a buffer on a slice output and the global router stopped on
 # the merged net (GRT-0013), so the top leaves them as they are.
+# The second start stopped there as well, at the buffer that the placement puts on that slice output
+# (u_slice7_init_done_wire), so the ECO's setup repair removes no buffer.
+export ECO_SKIP_BUFFER_REMOVAL = 1
 # Slew is repaired to 35% under the limit, as in the slice: sign-off read 338.3 ps on 3 pins of the
 # top of record Make signoff 3 after the round had repaired slew on the global-route estimate.
 export ECO_SLEW_MARGIN = 35

@@ -1,0 +1,54 @@
+Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO stopped in its first start
+=================================================================================================================
+
+Runs: ``make signoff NUM_CORES=14`` in a fresh clone of the repository at commit 90c42fa whose build folder was empty
+(first start), then again at commit a9e21d7 on the stages that the first start had saved (second start). The clone sees
+the locked limits through a link beside it, so the lock check ran. From this run on, ``make signoff`` builds revision A1
+of the slice and judges it beside the top's flow, and builds the top's A1 beside the top's sign-off.
+
+First start (commit 90c42fa)
+----------------------------
+
+.. code-block:: text
+
+   signoff: PASS rmt_slice-flow (2132 s)
+   signoff: FAIL riverine_rmt-flow (5879 s)
+   signoff: PASS rmt_slice (963 s)
+   signoff: PASS a1-slice-flow (1795 s)
+   signoff: PASS rmt_slice_a1 (1001 s)
+   signoff: failed: riverine_rmt-flow after 98 min
+
+The slice was built from synthesis and signed off with the same figures as in record Make signoff 5, lock included:
+
+.. code-block:: text
+
+   SIGNOFF PASS rmt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=14924 ... power_mw=34.81 period_ns=0.943 setup_slack_ns=0.033627 hold_slack_ns=0.008411
+
+Revision A1 of the slice was built on that database by ``make a1-eco``. Change 1 takes 3 spare cells
+(``spare_default_inv_5``, ``spare_band2_inv_1``, ``spare_default_nor2_10``) and changes 9 nets. The route of the whole level
+stopped once on a pin without access (``r2_header[27]$_DFF_P_/SE``), whose cell's 4 nets were then routed anew too, and was
+clean 26 minutes after it began. Besides the 9 nets of the patch, 9 nets got new wires, ``core_clk_regs`` and a scan enable
+among them. The A1 slice's sign-off, with the A0 database as its frozen start, passes:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 61 s
+   SIGNOFF PASS rmt_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=14888 ... power_mw=34.811 period_ns=0.943 setup_slack_ns=0.033546 hold_slack_ns=0.008193
+
+The top met timing at global route with no overflow (505 hold buffers there) and routed with no violation. Its timing
+ECO read setup -27.2 ps, hold -19.4 ps and 39 slew and load misses before repair, with the port budgets' reference
+registers chosen again on the extraction (commit 1f6b51e). Its setup repair then removed buffers, and the global router
+stopped on the net that a removal merged:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net u_slice7_init_done_wire is not present in FastRouteCore structures when trying to merge with net net7844
+   Error: eco.tcl, 178 GRT-0013
+
+The repair began at the clock gates' enables of the command buffers (-8.4 ps at ``g_slice[2].u_buffer.u_command_gate``),
+which the reference registers of the placed tree had not shown, and took the buffer-removal move there. The top's
+configuration no longer reads the constraints again at the ECO (commit a9e21d7), which returns its repair to that of
+record Make signoff 5. A fix in ``flow/common/eco.tcl`` itself, such as a repair without buffer removal, changes the
+slice's ECO key too and would have rebuilt both levels from the start, which this session had no time for.
