@@ -599,3 +599,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - slice clean
      - -
      - A1 ECO 1: both changes built from spare cells on the routed A0 levels
+   * - Make signoff 6, slice
+     - slice
+     - from a clean checkout to its whole sign-off run, lock check included, and revision A1 with its sign-off run
+     - +33.6 (A1 +33.5)
+     - 0
+     - +8.4 (A1 +8.2)
+     - 0
+     - 0 router, 0 DRC
+     - 3,302
+     - Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO stopped in its first start

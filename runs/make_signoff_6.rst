@@ -52,3 +52,31 @@ which the reference registers of the placed tree had not shown, and took the buf
 configuration no longer reads the constraints again at the ECO (commit a9e21d7), which returns its repair to that of
 record Make signoff 5. A fix in ``flow/common/eco.tcl`` itself, such as a repair without buffer removal, changes the
 slice's ECO key too and would have rebuilt both levels from the start, which this session had no time for.
+
+Second start (commit a9e21d7)
+-----------------------------
+
+The slice's stages and its A1 were kept, and its two sign-off runs ran again with the same verdicts. The top began at its
+timing ECO, which read setup -20.3 ps, hold -19.4 ps and 39 slew and load misses before repair, and stopped at the same
+buffer removal on ``u_slice7_init_done_wire``, the net behind the buffer that the placement puts on that slice output.
+
+Top ECO by hand (commit bc753cb)
+--------------------------------
+
+The ECO's setup repair now removes no buffer where a level sets ``ECO_SKIP_BUFFER_REMOVAL``, which the top does. That change
+to ``flow/common/eco.tcl`` alters the slice's ECO key too, so a ``make signoff`` would have rebuilt both levels from the
+start. The top's ECO was therefore run by hand in the same clone, with the flow's own command and that commit's
+``eco.tcl``, on the routed top of the second start. The repair ran through:
+
+.. code-block:: text
+
+   eco before: setup WNS -20.3 ps TNS -31.9 ps (slow), hold WNS -19.4 ps TNS -249.4 ps (fast)
+   [INFO RSZ-0038] Inserted 300 buffers in 181 nets.
+   [INFO RSZ-0032] Inserted 250 hold buffers.
+   eco round 1: 2991 cells added, 52 resized, 0 removed
+   eco round 1: 5957 nets rerouted
+   eco round 1: 352 nets on pins SE routed anew too
+
+With hold repaired to 15 ps in place of 5, the hold repair's passes added about 2,400 cells, and 5,957 nets were routed
+anew. The first route attempt stopped on a pin without access (``g_slice[3].u_buffer.g_word[0].word[11]$_DFF_P_/D``)
+after its second pass, 25 minutes in, and the second attempt was running when this record was written.
