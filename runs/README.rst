@@ -608,4 +608,14 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0
      - 0 router, 0 DRC
      - 3,302
-     - Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO stopped in its first start
+     - Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO does not finish
+   * - Make signoff 6, top
+     - top
+     - first and second start to detailed route; timing ECO by hand without buffer removal and with 15 ps of hold margin
+     - -20.3 (ECO before repair)
+     - -
+     - -19.4 (ECO before repair)
+     - -
+     - 0 router (detailed route); ECO route stopped at 136 to 160
+     - -
+     - Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO does not finish

@@ -1,5 +1,5 @@
-Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO stopped in its first start
-=================================================================================================================
+Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO does not finish
+=======================================================================================================
 
 Runs: ``make signoff NUM_CORES=14`` in a fresh clone of the repository at commit 90c42fa whose build folder was empty
 (first start), then again at commit a9e21d7 on the stages that the first start had saved (second start). The clone sees
@@ -79,4 +79,19 @@ start. The top's ECO was therefore run by hand in the same clone, with the flow'
 
 With hold repaired to 15 ps in place of 5, the hold repair's passes added about 2,400 cells, and 5,957 nets were routed
 anew. The first route attempt stopped on a pin without access (``g_slice[3].u_buffer.g_word[0].word[11]$_DFF_P_/D``)
-after its second pass, 25 minutes in, and the second attempt was running when this record was written.
+after its second pass, 25 minutes in. The second attempt, with that flop's nets routed anew too, went from 10,642
+violations to 160 in six passes and then held between 136 and 160 up to its 13th pass, 55 minutes in. It was stopped there,
+since the session had no time left for a third attempt or for the sign-off runs after it.
+
+The route that keeps wires had as much to do here as a route of every net: the 15 ps hold margin brought about 2,400 new
+cells besides the 550 of slew and setup repair, against 653 in all with 5 ps in record Make signoff 5, and each new cell
+beside a routed flop can take its pin's last access. The margin came from the 12.8 ps that a re-laid scan hop lost in that
+record. A margin for the re-laid nets alone, or fewer hold cells with the hold repair given the extraction's view of the
+scan hops, are the next steps; neither was run.
+
+What was not run
+----------------
+
+The top's final stage, its sign-off run, the project's own scripts on the top, the hand-off views of both revisions and
+revision A1 of the top did not run in this record. The top's last whole sign-off run is that of record Make signoff 5.
+CI passed at commit bc753cb (17 passed, 0 failed).

@@ -30,3 +30,18 @@ rmt_slice,setup_slack_ns,0.033627
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18638
 rmt_slice,wire_length_um,277568
+rmt_slice_a1,bench_headers_per_cycle,7.5
+rmt_slice_a1,bench_latency_cycles,7
+rmt_slice_a1,bench_latency_spread_cycles,0
+rmt_slice_a1,cell_area_um2,3301.98
+rmt_slice_a1,core_area_um2,14191.8
+rmt_slice_a1,die_area_um2,14923.6
+rmt_slice_a1,excepted_endpoints,0
+rmt_slice_a1,exceptions,2
+rmt_slice_a1,hold_slack_ns,0.008193
+rmt_slice_a1,period_ns,0.943
+rmt_slice_a1,power_mw,34.8108
+rmt_slice_a1,setup_slack_ns,0.033546
+rmt_slice_a1,synth_cells,14888
+rmt_slice_a1,timed_endpoints,18638
+rmt_slice_a1,wire_length_um,277654
