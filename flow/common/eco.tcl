@@ -129,7 +129,13 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# A level may bound the passes of each route attempt (ECO_ROUTE_END_ITERATION), so that an attempt that
+# stalls ends with its violations, whose nets the next attempt routes anew.
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+} else {
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+}
 
 # Slew and load limits are read on the same parasitics.
 proc electrical_misses {} {
@@ -146,7 +152,7 @@ if {[env_var_exists_and_non_empty ECO_SRAM_CLOCK_TCL]} {
 }
 
 # One round: the routed copy that it writes is not the database of this session, so a second
-# round would need a session of its own.
+# round runs in a session of its own, as a stage of its own (ECO_ROUND 2, on the first round's copy).
 if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $tuned == 0} {
     puts "eco: no miss, the routed level is kept"
     write_db $::env(RESULTS_DIR)/5_eco.odb
@@ -154,6 +160,9 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $tuned == 0} {
     exit
 }
 set round 1
+if {[env_var_exists_and_non_empty ECO_ROUND]} {
+    set round $::env(ECO_ROUND)
+}
 
 # cells and connections before repair, or before the clock settings built above
 remove_fillers

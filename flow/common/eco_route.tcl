@@ -14,10 +14,10 @@ if {$::env(ECO_TASK) eq "report"} {
         read_sdc $::env(FLOW_SDC)
         set_propagated_clock [all_clocks]
     }
-    puts [format "eco after round 1: setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
+    puts [format "eco after round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]: setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
         [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
-    puts "eco after round 1: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and load misses"
+    puts "eco after round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and load misses"
     exit
 }
 

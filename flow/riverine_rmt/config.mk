@@ -105,10 +105,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # One round of repair on extracted parasitics after detailed routing, with a detailed route of the
 # changed nets; none runs when the routed level has no miss. Without a round the top of record Top
 # sign-off 3 read hold -14.4 ps at FF and 17 slew misses.
-# The round repairs hold to 15 ps. The route that keeps wires still lays neighbours again where it
-# mends violations, and on the top of record Make signoff 5 a scan hop repaired to +6.0 ps read
-# -7.8 ps at sign-off once its wire had been laid again shorter (12.8 fF of load down to 7.7 fF).
-export ECO_HOLD_MARGIN = 15
+# The route that keeps wires still lays neighbours again where it mends violations, and on the top of
+# record Make signoff 5 a scan hop repaired to +6.0 ps read -7.8 ps at sign-off once its wire had been
+# laid again shorter (12.8 fF of load down to 7.7 fF). A margin of 15 ps against that added about
+# 2,950 cells in record Make signoff 6, whose route then stalled at 136 to 160 violations. So the first
+# round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean), and a second round
+# (ECO2_HOLD_MARGIN) repairs what remains on the wires that the first round's route laid.
+export ECO_HOLD_MARGIN = 5
+export ECO2_HOLD_MARGIN = 5
 # The port budgets' reference registers are those of the placed tree, which sign-off chooses again on
 # the extracted one: the same top read setup -28.5 ps at ahb_hrdata[9] here and -0.8 ps at sign-off.
 # With the constraints read again over the extraction (ECO_REREAD_SDC), the setup repair of the first
@@ -124,6 +128,9 @@ export ECO_SLEW_MARGIN = 35
 # and kept wires can leave violations: the nets of that cell, or those in the violations, are then
 # routed anew and the route starts again, at most this often before every net is laid again.
 export ECO_ROUTE_ATTEMPTS = 4
+# Each attempt stops after this many passes, so that one that stalls (13 passes at 136 to 160
+# violations, Make signoff 6) hands the nets in its violations to the next attempt.
+export ECO_ROUTE_END_ITERATION = 12
 # Each route that stopped on a pin without access stopped at a flop's scan enable (records Top
 # closure 1 and Make signoff 5), so the scan enable nets are routed anew from the first attempt on.
 export ECO_STRIP_PINS = SE
