@@ -50,7 +50,10 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 # the slice as it is.
 inputs_netlist = $(shell scripts/flow/rtl_files $(RTL_DIR) $(1)) flow/$(1)/config.mk:design flow/$(1)/config.mk:corners \
 	flow/$(1)/config.mk:synthesis
-inputs_synth = build/$(1)/netlist.key $(wildcard constraints/*.sdc) $(call inputs_final_views,$(1))
+# A level's synthesis keys on its own constraints and the two files that they source, so that an edit in
+# the top's constraints leaves the slice as it is.
+inputs_synth = build/$(1)/netlist.key $(wildcard constraints/$(1)_*.sdc) constraints/derate.sdc constraints/drivers.sdc \
+	$(call inputs_final_views,$(1))
 inputs_floorplan = build/$(1)/synth.key flow/$(1)/config.mk:floorplan flow/$(1)/config.mk:power flow/$(1)/outline.tcl \
 	flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/fastroute.tcl) flow/common/pins.tcl \
 	flow/common/scan.tcl

@@ -8,8 +8,3 @@ unset_case_analysis [get_ports scan_en]
 # against the scan enable's input delay, and repair would chase a path that exists in neither mode.
 set_false_path -from [get_ports scan_en] \
     -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-
-# The flow buffers any net of more than 64 loads. Sign-off's modes set no fanout limit; this one is
-# the flow's, for slew: on the top of record Make signoff 5 the AHB read-data select (112 loads behind
-# one BUFx24) read 324.1 ps at SS against the 320 ps limit, and no repair on the estimated wire mended it.
-set_max_fanout 64 [current_design]
