@@ -247,6 +247,11 @@ picture-%: build/%/final.odb
 	PICTURE_ODB=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/build/$*/final.png PICTURE_RESOLUTION=$(if $(filter rmt_slice,$*),0.2,0.4) \
 		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/picture.tcl RUN_LOG_NAME_STEM=picture
 
+# layout picture of a level's routed revision A1 (build/a1/LEVEL/final.png)
+picture-a1-%: build/a1/%/final.odb
+	PICTURE_ODB=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/build/a1/$*/final.png PICTURE_RESOLUTION=$(if $(filter rmt_slice,$*),0.2,0.4) \
+		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/scripts/flow/picture.tcl RUN_LOG_NAME_STEM=picture_a1
+
 # hold at FF on every SRAM input of the routed slice and each SRAM clock's lead, from sign-off's FF extraction
 sram-hold: build/rmt_slice/final.odb
 	REPORT_ODB=$(CURDIR)/$< REPORT_SPEF=$(CURDIR)/build/signoff/rmt_slice/parasitics/FF.spef \
