@@ -66,7 +66,7 @@ inputs_cts = build/$(1)/place.key flow/$(1)/config.mk:clock $(wildcard flow/$(1)
 inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)/route.tcl flow/$(1)/fastroute.tcl)
 inputs_route = build/$(1)/grt.key
 inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl flow/common/eco_route.tcl $(wildcard flow/$(1)/sram_clock.tcl)
-inputs_eco2 = build/$(1)/eco.key
+inputs_eco2 = build/$(1)/eco.key $(wildcard flow/$(1)/eco2.tcl)
 inputs_final = build/$(1)/eco2.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
 # The slice's views are written later in the same make, so the top keys on what they are made from: those of the
 # routed slice from the top's database on. The top's netlist alone is synthesized against the placed slice's views.
@@ -151,11 +151,13 @@ build/%/eco.odb: build/%/eco.key build/%/route.odb
 
 # A second round of the timing ECO on the first round's routed database, for a level whose eco settings
 # give ECO2_HOLD_MARGIN: it repairs on the wires that the first round's route laid, with its own hold
-# margin and no nets routed anew by pin. Any other level's database passes through unchanged.
+# margin and no nets routed anew by pin, after the level's flow/LEVEL/eco2.tcl has given every net guides
+# again. Any other level's database passes through unchanged.
 eco2_hold_margin = $(shell sed -n 's/^export ECO2_HOLD_MARGIN *= *//p' flow/$(1)/config.mk)
 build/%/eco2.odb: build/%/eco2.key build/%/eco.odb
 	$(if $(call eco2_hold_margin,$*),\
 		$(call stage_in,$*,eco,5_route) && rm -f $(call results,$*)/5_eco.odb $(call results,$*)/5_eco.sdc && \
+		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/$*/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2_guides && \
 		$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 ECO_ROUND=2 \
 			ECO_HOLD_MARGIN=$(call eco2_hold_margin,$*) ECO_STRIP_PINS= && \
 		$(call stage_out,$*,5_eco,eco2),\
