@@ -149,11 +149,13 @@ build/%/eco.odb: build/%/eco.key build/%/route.odb
 	$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call stage_out,$*,5_eco,eco)
 
-# A second round of the timing ECO on the first round's routed database, for a level whose eco settings
-# give ECO2_HOLD_MARGIN: it repairs on the wires that the first round's route laid, with its own hold
-# margin and no nets routed anew by pin, after the level's flow/LEVEL/eco2.tcl has given every net guides
-# again. Any other level's database passes through unchanged.
-eco2_hold_margin = $(shell sed -n 's/^export ECO2_HOLD_MARGIN *= *//p' flow/$(1)/config.mk)
+# A second round of the timing ECO on the first round's routed database, for a level with a script
+# flow/LEVEL/eco2.tcl, which prepares the database for it: the round repairs on the wires that the first
+# round's route laid, with its own hold margin (ECO2_HOLD_MARGIN) and no nets routed anew by pin. Any other
+# level's database passes through unchanged. No level has the script now: with a global route of the whole
+# level as that preparation, the top's second round still stopped at its first repair (EST-0104, record
+# Make signoff 7).
+eco2_hold_margin = $(if $(wildcard flow/$(1)/eco2.tcl),$(shell sed -n 's/^export ECO2_HOLD_MARGIN *= *//p' flow/$(1)/config.mk))
 build/%/eco2.odb: build/%/eco2.key build/%/eco.odb
 	$(if $(call eco2_hold_margin,$*),\
 		$(call stage_in,$*,eco,5_route) && rm -f $(call results,$*)/5_eco.odb $(call results,$*)/5_eco.sdc && \

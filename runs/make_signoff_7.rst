@@ -72,3 +72,48 @@ inputs' content, so the slice's stages and A1 were marked up to date with ``make
 ran ``make signoff NUM_CORES=14`` in the same clone. (A first try with ``-o`` in ``MAKEFLAGS`` did not reach the inner
 makes and rebuilt the slice's synthesis and floorplan databases from the same inputs before it was stopped; each later
 stage starts from its own saved database, which that try did not touch, and the two were not compared with the old ones.)
+
+.. code-block:: text
+
+   signoff: PASS rmt_slice-flow (0 s)
+   signoff: FAIL riverine_rmt-flow (6257 s)
+   signoff: PASS rmt_slice (1071 s)
+   signoff: PASS a1-slice-flow (1 s)
+   signoff: PASS rmt_slice_a1 (1012 s)
+   signoff: failed: riverine_rmt-flow after 104 min
+
+Both revisions of the slice signed off again at this commit. The top, without the fanout limit, repeated the figures of
+Make signoff 5 up to its first ECO round: setup +32.3 ps and hold 0.0 ps after the repair at global route (512 hold
+buffers), then a detailed route clean after 7 passes. The first ECO round:
+
+.. code-block:: text
+
+   eco before: setup WNS -27.6 ps TNS -42.6 ps (slow), hold WNS -22.7 ps TNS -396.0 ps (fast)
+   eco before: 46 slew and load misses
+   eco round 1: 653 cells added, 52 resized, 0 removed
+   eco round 1: 1290 nets rerouted
+   eco round 1: 357 nets on pins SE routed anew too
+   eco round 1: route with the other wires kept clean
+   eco after round 1: setup WNS -28.5 ps TNS -114.1 ps (slow), hold WNS -7.8 ps TNS -78.3 ps (fast)
+   eco after round 1: 42 slew and load misses
+
+The kept-wire route went 8,520, 737, 475, 16 and 0 violations in five passes, 45 minutes for the round in all. The
+figures after it are those that sign-off read on the top of Make signoff 5 (hold -7.8 ps); the setup figure is the port
+budgets' reference registers of the placed tree (record Make signoff 6, diagnosis). The second round stopped at its first
+repair:
+
+.. code-block:: text
+
+   eco before: setup WNS -28.5 ps TNS -114.1 ps (slow), hold WNS -7.8 ps TNS -78.3 ps (fast)
+   repair_design -verbose -slew_margin 35
+   [ERROR EST-0104] inconsistent parasitics state
+
+The first round's copy carries the guides of its incremental global route, which no longer match the nets that its route
+laid. In a session on that database, ``repair_design`` stopped on them (RSZ-0074 on the net
+``g_slice[4].u_buffer.g_word[1].u_word_gate.enable``, "found route to 2 pins, expected 3"); after a global route of the
+whole level with the flow's layer adjustments it repaired (83 slew violations found there on the global-route estimate,
+92 buffers). The stage ``eco2`` now runs that global route (``flow/riverine_rmt/eco2.tcl``) before its round (commit
+b6837f1), which changes only the top's ``eco2`` key.
+
+Third start (commit b6837f1)
+----------------------------

@@ -135,6 +135,12 @@ export ECO_ROUTE_END_ITERATION = 12
 # closure 1 and Make signoff 5), so the scan enable nets are routed anew from the first attempt on.
 export ECO_STRIP_PINS = SE
 
+# eco2
+# The second round runs only where flow/riverine_rmt/eco2.tcl prepares its database, and that script is
+# not there: the first round's copy carries stale guides, and with a global route of the whole level
+# before it the round still stopped at its first repair (EST-0104, record Make signoff 7). ECO2_HOLD_MARGIN
+# above is the margin it takes once it runs.
+
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
 export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
