@@ -117,3 +117,26 @@ b6837f1), which changes only the top's ``eco2`` key.
 
 Third start (commit b6837f1)
 ----------------------------
+
+.. code-block:: text
+
+   signoff: PASS rmt_slice-flow (1 s)
+   signoff: FAIL riverine_rmt-flow (79 s)
+
+The stage's global route printed nothing and the second round stopped again at its first repair, after the extraction:
+
+.. code-block:: text
+
+   eco before: setup WNS -28.5 ps TNS -114.1 ps (slow), hold WNS -7.8 ps TNS -78.3 ps (fast)
+   eco before: 42 slew and load misses
+   repair_design -verbose -slew_margin 35
+   [ERROR EST-0104] inconsistent parasitics state
+
+The session that had repaired after a global route read no extraction; the round reads the extraction over the global
+route's estimate, as the first round does on the database of the detailed route, and that failed on this database. The
+cause was not found in this run. The second round now runs only where the level has its preparation script
+(``flow/LEVEL/eco2.tcl``), and the top's was taken out (commit b6dcaf3), so that its final stage takes the first round's
+database, as in Make signoff 5.
+
+Fourth start (commit b6dcaf3)
+-----------------------------
