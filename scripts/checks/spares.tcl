@@ -53,7 +53,10 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {![string match spare_* [$inst getName]]} {
+    # A spare flop far from its clock leaf gets a buffer of its own beside it, named after the flop with
+    # _clock (flow/riverine_rmt/spare_clock.tcl): that buffer is part of the clock tree, not a spare.
+    set spare_clock [expr {[string match spare_*_flop_*_clock [$inst getName]] && [string match BUF* $name]}]
+    if {![string match spare_* [$inst getName]] || $spare_clock} {
         if {[regexp {^(SDFH|DFF)} $name]} {
             dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
         }

@@ -51,7 +51,9 @@ proc clock_port {net} {
 set rows {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} {
+    # a spare flop's own clock buffer (flow/riverine_rmt/spare_clock.tcl) is clock tree, not a spare
+    if {![string match spare_* $name] ||
+            ([string match spare_*_flop_*_clock $name] && [string match BUF* [[$inst getMaster] getName]])} {
         continue
     }
     if {![regexp {^spare_(.+)_(flop|nand2|nor2|inv|aoi22|oai22)_\d+$} $name -> cluster kind]} {
