@@ -619,3 +619,24 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router (detailed route); ECO route stopped at 136 to 160
      - -
      - Make signoff 6: both revisions of the slice sign off from a clean checkout; the top's ECO does not finish
+   * - Make signoff 7, slice
+     - slice
+     - from an empty build folder to its whole sign-off run, lock check included, and revision A1 with its sign-off run
+     - +33.6 (A1 +33.5)
+     - 0
+     - +8.4 (A1 +8.2)
+     - 0
+     - 0 router, 0 DRC
+     - 3,302
+     - Make signoff 7: the top's timing ECO in two rounds
+   * - Make signoff 7, top
+     - top
+     - four starts in one clone: stopped at the route gate with a fanout limit (setup -85.4 at global route), then one ECO
+       round (the second stopped, EST-0104), final stage and sign-off run (SIGNOFF OPEN: ir, slack, electrical)
+     - -0.8
+     - -0.8
+     - -7.8
+     - 0
+     - 0 router, 0 DRC
+     - 4,455
+     - Make signoff 7: the top's timing ECO in two rounds

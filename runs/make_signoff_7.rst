@@ -140,3 +140,78 @@ database, as in Make signoff 5.
 
 Fourth start (commit b6dcaf3)
 -----------------------------
+
+The top's final stage took the first round's database (``eco2`` passed it through). The top's sign-off run, lock included:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 67 s
+   OPEN  slack        27 of 30 items passed, 69 s
+   OPEN  ir           0 of 2 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 1377 s
+   SIGNOFF OPEN riverine_rmt (not signed off): 27 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, record
+   figures: ... synth_cells=19518 die_area_um2=1.4494e+05 ... cell_area_um2=4455.2 ... power_mw=290.06 period_ns=0.943 setup_slack_ns=-0.000768 hold_slack_ns=-0.007805
+
+   slack output_setup/func/SS: -0.000768 ns, u_slice1/scan_out[5] to scan_out[11]; 1 of 1955 endpoints miss
+   slack hold/func/FF: -0.007805 ns, g_slice[5].u_buffer.g_word[1].word[64]$_DFF_P_/QN to g_slice[5].u_buffer.g_word[2].word[64]$_DFF_P_/SI; 39 of 13768 endpoints miss
+   electrical slew/func/SS: 12 pins over; worst _25263_/B1 0.3241 ns (at most 0.32)
+   electrical slew/func/FF: 42 pins over; worst _25263_/B1 0.3543 ns (at most 0.32)
+   ir drop/VDD: 2.8646 % (at most 2), 20.1 mV at u_slice3
+   ir drop/VSS: 2.6911 % (at most 2), 18.8 mV at u_slice5
+   clocks port_skew/func/SS/core_clk: 0.031077 ns (at most 0.04715); port_skew/func/SS/hclk: 0.06683 ns (at most 0.1)
+   clocks slew/func/TT: 44.735 ps (at most 60); 0 of 5711 pins over
+
+Every figure of the top equals that of Make signoff 5, whose build had the same inputs up to its ECO: the flow repeats
+at its pinned thread counts. The 'tool:' row on the drop was tried again here and gives the same figures.
+
+The slice's sign-off run of this start stopped at once ("another run is using build/signoff/rmt_slice"); the run of the
+third start had been left going in the same clone when this one began. It was run again alone, with its own output folder,
+at the same commit: ``SIGNOFF PASS rmt_slice: 28 passed``, with the figures above. The A1 slice's run of this start passed
+(943 s).
+
+The project's own scripts on the routed levels:
+
+.. code-block:: text
+
+   SCAN PASS rmt_slice: 6 chains of 680 to 681 flops shifted
+   SCAN PASS riverine_rmt: 57 chains of 590 to 681 flops shifted
+   SLVT PASS rmt_slice: 12.0% SLVT (2564 of 21379 cells), limit 35%
+   SLVT PASS riverine_rmt: 5.0% SLVT (1440 of 28854 cells), limit 35%
+   OUTLINE PASS riverine_rmt: aspect 1.608, widest channel 5.41 um
+   SPARES PASS rmt_slice: 101 flops, 808 gates, 3.39% of cell area, worst point 21.5 um from a spare flop and 20.0 um from a spare gate
+   SPARES FAIL riverine_rmt: 136 flops, 1088 gates, 3.46% of cell area, worst point 20.9 um from a spare flop and 20.1 um from a spare gate
+   FAIL spare spare_east10_flop_0_clock is a BUFx4_ASAP7_75t_L, neither a spare flop nor a spare gate
+
+The spare check counted as spares the buffers that the top's spare clock step puts beside far spare flops, which it names
+after the flop with ``_clock``; the spare map would have stopped on the same names. Both now count such a buffer as clock
+tree (commit 9530e06), and the check then passes on the same database:
+
+.. code-block:: text
+
+   SPARES PASS riverine_rmt: 136 flops, 1088 gates, 3.38% of cell area, worst point 20.9 um from a spare flop and 20.1 um from a spare gate
+
+Flat timing across both levels (``make flat-timing``):
+
+.. code-block:: text
+
+   mode   corner    setup WNS  setup TNS   hold WNS   hold TNS  top setup   top hold setup diff  hold diff
+   func   slow            4.1        0.0       13.3        0.0       -0.8       15.5        4.8       -2.3
+   func   fast          185.9        0.0      -18.5     -180.8      210.6       -7.8      -24.8      -10.7
+   shift  slow          395.4        0.0       22.5        0.0      258.1       15.5      137.3        6.9
+   shift  fast          588.5        0.0       -0.6       -0.6      476.1       -7.8      112.3        7.2
+   FLAT FAIL: func fast: setup 185.9 ps, hold -18.5 ps; shift fast: setup 588.5 ps, hold -0.6 ps
+
+Flat, setup passes in both modes. Hold misses at FF by 18.5 ps at ``g_slice[7].u_buffer.cmd_data[19]/SI`` (a slice's scan
+output into the top's chain), and slice outputs into ``u_read_return.response_data`` follow at -9.2 ps. These paths leave
+a slice; the top's own run, on the slice's timing views, reads them better by up to 10.7 ps. The failing cases of both
+flat checks failed as they must.
+
+Flat drop (``make flat-ir``), every feed point fed:
+
+.. code-block:: text
+
+   flat ir: VDD worst drop in the slices' cells 10.93 mV (1.561%) at u_slice0/u_default_table.u_sram.u_macro
+   flat ir: VDD worst drop in the top's cells 4.05 mV (0.578%) at wire8464
+   flat ir: VSS worst drop in the slices' cells 6.98 mV (0.996%) at u_slice5/u_default_table.u_sram.u_macro
+   flat ir: VSS worst drop in the top's cells 3.89 mV (0.555%) at wire8464
+   FLAT IR PASS: worst drop 1.561% of 0.70 V, limits 2.0% in the top's cells and 3.0% in the slices'
