@@ -39,11 +39,12 @@ so ``MASKED_ENTRIES`` is 16, and the slice synthesizes to about 15,300 cells. Th
 The top, with the slices as black boxes, synthesizes to about 19,800 cells, of which 5,543 are flops, against its estimate of 13,000.
 
 The planned size of the top is corrected to about 32,000 placed cells, the slices not counted: the routed top of record
-Make signoff 4 places 31,719. The estimate left out most of what the top holds. The planned counters and command
-buffers alone take 4,744 flops and 9,284 cells of logic, more than the whole estimate, and the flow adds port buffers,
-hold buffers, repair buffers, the clock tree and spares. In the table below, logic is counted with a group when every
-register that it feeds belongs to that group. Taps (7,907), fillers and decaps (73,673) are not counted, as in the
-sign-off report's cell count (record Cell breakdown).
+Make signoff 4 placed 31,719, and that of record Make signoff 7 places 28,854. The estimate left out most of what the top
+holds. The planned counters and command buffers alone take 4,776 flops and 9,240 cells of logic, more than the whole
+estimate, and the flow adds port buffers, hold buffers, repair buffers, the clock tree and spares. In the table below
+(``make cell-breakdown`` on the routed top of record Make signoff 7), logic is counted with a group when every register
+that it feeds belongs to that group. Taps (7,907), fillers and decaps (73,881) are not counted, as in the sign-off
+report's cell count.
 
 .. list-table::
    :header-rows: 1
@@ -51,39 +52,38 @@ sign-off report's cell count (record Cell breakdown).
    * - Part of the routed top
      - Cells
      - Area (um2)
-   * - counters (32 of 48 bits), flops and logic
-     - 1,536 and 4,882
-     - 1,050
+   * - counters, flops and logic
+     - 1,568 and 4,594
+     - 1,014
    * - command buffers, flops and logic
-     - 3,208 and 4,402
-     - 1,558
+     - 3,208 and 4,646
+     - 1,568
    * - AHB registers, read return, resets and synchronizers, flops and logic
-     - 799 and 3,683
-     - 668
+     - 799 and 3,412
+     - 654
    * - port buffers (top ports and slice outputs)
-     - 3,801
+     - 3,798
      - 287
    * - hold buffers
-     - 4,997
-     - 364
+     - 2,265
+     - 165
    * - other repair buffers and cloned gates
-     - 2,058
-     - 253
-   * - clock tree, with the clock gates and their clones
-     - 983
-     - 307
-   * - spares
-     - 1,370
-     - 158
+     - 2,183
+     - 289
+   * - clock tree, with the clock gates, their clones and the spare flops' own clock buffers
+     - 1,021
+     - 322
+   * - spares, with their tie cells
+     - 1,360
+     - 157
    * - total
-     - 31,719
-     - 4,646
+     - 28,854
+     - 4,455
 
-Part of the hold buffers is there for a fixable cause. 2,961 of them feed ``hclk`` registers alone, 2,561 of these on
-scan inputs, behind an ``hclk`` tree whose level-2 nets each drive 13 or 14 leaf buffers in that build. That tree is being
-rebuilt, so the figure is expected to fall. Another 1,600 feed the slices' inputs, which the top's hold repair treats
-with 30 ps more margin (design review R14). With the slice at 21,379 placed cells, the block places about 203,000 cells
-against the 181,000 of the requirements.
+Part of the hold buffers is there for a fixable cause: 1,670 of the 2,265 feed scan inputs only (1,166 of them on
+``hclk`` registers), where a chain hops between registers of different clock leaves, and 360 feed the slices' inputs,
+which the top's hold repair treats with 30 ps more margin (design review R14). That part is not yet fixed. With the
+slice at 21,379 placed cells, the block places about 200,000 cells against the 181,000 of the requirements.
 
 RTL freeze
 ~~~~~~~~~~
