@@ -6,9 +6,9 @@ It contains eight hardened slices (``rmt_slice``), which the chip never sees apa
 pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
 is a metal-only respin of A0 (see Revision A1).
 
-The figures below come from the build of record Make signoff 4 unless another run is named. That build is not signed off at
-the top: setup, hold, the slew of the hclk tree and the static drop miss their targets there, and each miss is listed with its
-figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
+The figures below come from the build of record Make signoff 7 unless another run is named. That build is not signed off at
+the top: hold (-7.8 ps at FF on 39 scan hops), setup (-0.8 ps at SS on one scan output), slew on 12 pins at SS and the sign-off
+command's static drop miss their targets there, and each miss is listed with its figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
 
 Views
 -----
@@ -123,19 +123,24 @@ slice's power (34.8 mW) at the centres of its M6 pins.
      - Run
    * - slice
      - 1.0%
-     - 0.791%
-     - 0.898%
-     - record Make signoff 4
-   * - top
+     - 0.784%
+     - 0.891%
+     - record Make signoff 7
+   * - top, by the sign-off command (each slice drawn at its M6 pins' centres)
      - 2.0%
-     - 9.77%
-     - 9.22%
-     - record Make signoff 4
+     - 2.86%
+     - 2.69%
+     - record Make signoff 7
+   * - top's cells, laid out flat with the slices
+     - 2.0%
+     - 0.578%
+     - 0.555%
+     - record Make signoff 7 (``make flat-ir``)
    * - slices' cells, laid out flat in the top
      - 3.0%
-     - 6.52%
-     - 5.99%
-     - record Make signoff 4 (``make flat-ir``)
+     - 1.561%
+     - 0.996%
+     - record Make signoff 7 (``make flat-ir``)
 
 Clocks
 ------
@@ -174,24 +179,24 @@ Insertion delay from the clock port to the clock pins (rising edge, ps), from th
      - FF
    * - ``riverine_rmt``
      - ``core_clk``
-     - 351.2 to 596.1
-     - 272.1 to 488.8
-     - 227.0 to 426.2
+     - 335.4 to 618.6
+     - 264.0 to 510.9
+     - 223.3 to 448.3
    * - ``riverine_rmt``
      - ``hclk``
-     - 220.6 to 438.6
-     - 177.5 to 373.9
-     - 153.2 to 341.4
+     - 217.6 to 397.9
+     - 174.4 to 331.4
+     - 150.3 to 292.6
    * - ``rmt_slice``
      - ``core_clk``
-     - 160.0 to 258.2
-     - 121.4 to 209.4
-     - 99.4 to 181.3
+     - 160.3 to 256.6
+     - 121.7 to 208.1
+     - 99.7 to 180.2
 
 The top's range for ``core_clk`` includes the clock pins inside the slices. The port budgets count from the mean arrival at the
-level's own registers, which at SS is 461.9 ps for ``core_clk`` and 379.7 ps for ``hclk`` at the top (239.4 ps in the slice),
-as the SDC sessions of ``make handoff`` read it in mode ``func``. The port registers lie within 27.6 ps (``core_clk``) and 98.6 ps
-(``hclk``) of that mean at SS, against 5% of each period (record Make signoff 4).
+level's own registers, which at SS is 462.1 ps for ``core_clk`` and 353.9 ps for ``hclk`` at the top (238.8 ps in the slice),
+as the sign-off runs of record Make signoff 7 read it in mode ``func``. The port registers lie within 31.1 ps (``core_clk``) and
+66.8 ps (``hclk``) of that mean at SS, against 5% of each period (39.1 ps in the slice).
 
 Resets
 ------
@@ -287,7 +292,7 @@ one clock domain and at most 800 flops.
    * - ``scan_in[56:52]`` to ``scan_out[56:52]``
      - top, ``hclk``
 
-The routed block's chains hold 582 to 681 flops, and a shift simulation passes through all 57 (record Make signoff 4). Shift
+The routed block's chains hold 590 to 681 flops, and a shift simulation passes through all 57 (record Make signoff 7). Shift
 runs at 10 ns on both clocks, and capture is timed as mode ``func``. The interface specification (section Scan) gives each
 chain's polarity.
 
@@ -315,17 +320,19 @@ an A1 database shows the cells that its changes use.
      - 3.39%
      - 21.5 um, 20.0 um
    * - top
-     - 137
-     - 135 on ``core_clk``, 2 on ``hclk``
-     - 1,096
-     - 3.27%
-     - 21.0 um, 20.3 um
+     - 136
+     - 134 on ``core_clk``, 2 on ``hclk``
+     - 1,088
+     - 3.38%
+     - 20.9 um, 20.1 um
 
 In the slice, the west zone holds 54 units in 8 clusters, the three pin channels 21 units, the side of the 64x28 macro 7, the
 east zone 14, and the band under the macros 5 clusters of one unit each. The top has 9 clusters in each of its 9 horizontal
 bands (the south margin with 10 units, the 6 channels between slices, the strip and the north margin with 11 each), 17 units
-along the west margin, 18 along the east margin, and 4 beside the AHB registers, whose flops are two on ``hclk`` and two on
-``core_clk``. No spare is used in A0. These figures come from ``make spare-map`` on the build of record Make signoff 4.
+along the west margin, 17 along the east margin, and 4 beside the AHB registers, whose flops are two on ``hclk`` and two on
+``core_clk``. A spare flop far from its clock leaf has a buffer of its own beside it, named after the flop with ``_clock``; it is
+part of the clock tree and not a spare. No spare is used in A0. These figures come from ``make spare-map`` and the spare check
+on the build of record Make signoff 7.
 
 Revision A1
 -----------
