@@ -215,3 +215,17 @@ Flat drop (``make flat-ir``), every feed point fed:
    flat ir: VSS worst drop in the slices' cells 6.98 mV (0.996%) at u_slice5/u_default_table.u_sram.u_macro
    flat ir: VSS worst drop in the top's cells 3.89 mV (0.555%) at wire8464
    FLAT IR PASS: worst drop 1.561% of 0.70 V, limits 2.0% in the top's cells and 3.0% in the slices'
+
+The hand-off views of A0 (``make handoff-A0``) were built for both levels in 166 s, with the spare map written by the
+corrected script: 1,224 spare cells at the top, none used.
+
+Revision A1 of the top was built beside the top's sign-off at 3 threads. Change 2 takes 18 spare cells and changes 34 nets;
+the route of the whole level had 68 violations after half its first pass and 117 early in its second.
+
+What was not run, or not finished, when this record was written
+----------------------------------------------------------------
+
+- The top's A1 route, sign-off run, spare count, layer comparison and hand-off views (still running).
+- The second round of the top's timing ECO (stopped at EST-0104 twice; off).
+- A single start from an empty build folder to the end: the record took four starts in one clone, the last three from
+  saved stages, each named above with its commit.
