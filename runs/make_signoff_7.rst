@@ -132,9 +132,13 @@ The stage's global route printed nothing and the second round stopped again at i
    repair_design -verbose -slew_margin 35
    [ERROR EST-0104] inconsistent parasitics state
 
-The session that had repaired after a global route read no extraction; the round reads the extraction over the global
-route's estimate, as the first round does on the database of the detailed route, and that failed on this database. The
-cause was not found in this run. The second round now runs only where the level has its preparation script
+Two later sessions on the same database, each reading the round's extraction, found the cause. A global route run in
+the session that repairs routes no net (every net has wires: "Routed nets: 0", "Total wirelength: 0 um") but sets up the
+router's state, and ``repair_design`` then repaired (19 slew violations, 15 nets). So did a session that estimated from
+the placement in place of the global route before reading the extraction. The stage's global route had run in a session
+of its own, and the round's session began again from the stale guides. The fix belongs in the round's own session, that
+is in ``flow/common/eco.tcl``, whose change rebuilds the slice's ECO stage and with it both levels; it was left for a
+run from an empty build folder. The second round now runs only where the level has its preparation script
 (``flow/LEVEL/eco2.tcl``), and the top's was taken out (commit b6dcaf3), so that its final stage takes the first round's
 database, as in Make signoff 5.
 

@@ -137,9 +137,10 @@ export ECO_STRIP_PINS = SE
 
 # eco2
 # The second round runs only where flow/riverine_rmt/eco2.tcl prepares its database, and that script is
-# not there: the first round's copy carries stale guides, and with a global route of the whole level
-# before it the round still stopped at its first repair (EST-0104, record Make signoff 7). ECO2_HOLD_MARGIN
-# above is the margin it takes once it runs.
+# not there: the first round's copy carries stale guides, and with a global route of the whole level in a
+# session before it the round still stopped at its first repair (EST-0104, record Make signoff 7). That
+# global route routes no net, and the repair works only when it, or an estimate from the placement, runs
+# in the round's own session. ECO2_HOLD_MARGIN above is the margin that the round takes once it runs.
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
