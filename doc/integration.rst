@@ -356,10 +356,16 @@ the A1 databases as A0's are from A0's.
        full command buffer (interface specification, section Registers)
 
 ``make check-layers`` compares the A1 GDS of each level with A0's: every base layer must be identical, and it counts the
-changed shapes on each metal and via layer. Until A1 exists it has run only on A0 against itself (pass) and on a copy of the
-slice with one cell moved by a site, on which it fails (``make check-layers-fails``).
+changed shapes on each metal and via layer. It fails on a copy of the slice with one cell moved by a site
+(``make check-layers-fails``).
 
-.. note::
-
-   A1 details: this paragraph is left open until A1 is built. It gives the spare cells that each change uses, the layer
-   comparison's counts and the A1 timing and sign-off figures.
+A1 as built (record Make signoff 7). Change 1 takes 3 spare gates of the slice (``spare_default_inv_5``,
+``spare_band2_inv_1``, ``spare_default_nor2_10``); change 2 takes 17 spare gates and one spare flop of the top, beside the AHB
+registers (``spare_bus_*``) and in band 5. Each level was routed again whole around the changed nets, every other net
+keeping its wires where the router allowed: 18 nets in the slice and 59 at the top (34 of the patch and 25 others, the
+clock roots among them). ``make check-layers`` finds every layer below M1 identical at both levels (18 base layers); in the
+slice the changed shapes number M1 22, M2 603, M3 760, M4 265, M5 94 and M6 57, and in the top's GDS, which holds the A1
+slice, M1 231, M2 5,608, M3 6,966, M4 2,456, M5 875, M6 540 and M7 27.
+The A1 slice is signed off (``SIGNOFF PASS``, setup +33.5 ps, hold +8.2 ps). The A1 top is not: besides A0's misses it
+misses setup by 71.6 ps at SS from ``ahb_haddr[10]`` to ``u_ahb.ahb_hrdata[17]``, the status read of change 2 through its
+chain of spare gates, which only new or resized cells could mend; it is listed and not mended.
