@@ -632,7 +632,8 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
    * - Make signoff 7, top
      - top
      - four starts in one clone: stopped at the route gate with a fanout limit (setup -85.4 at global route), then one ECO
-       round (the second stopped, EST-0104), final stage and sign-off run (SIGNOFF OPEN: ir, slack, electrical)
+       round (the second stopped, EST-0104), final stage and sign-off run (SIGNOFF OPEN: ir, slack, electrical); A1 with
+       17 spare gates and a flop, base layers identical, setup -71.6 on change 2's status read
      - -0.8
      - -0.8
      - -7.8

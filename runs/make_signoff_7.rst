@@ -223,13 +223,42 @@ Flat drop (``make flat-ir``), every feed point fed:
 The hand-off views of A0 (``make handoff-A0``) were built for both levels in 166 s, with the spare map written by the
 corrected script: 1,224 spare cells at the top, none used.
 
-Revision A1 of the top was built beside the top's sign-off at 3 threads. Change 2 takes 18 spare cells and changes 34 nets;
-the route of the whole level had 68 violations after half its first pass and 117 early in its second.
+Revision A1 of the top was built beside the top's sign-off at 3 threads (a1-top-flow, 6886 s). Change 2 takes 18 spare
+cells (17 gates and ``spare_bus_flop_0``) and changes 34 nets. The route of the whole level was clean in 110 minutes; 25
+other nets got new wires, the clock roots ``clknet_0_core_clk``, ``core_clk_regs`` and ``hclk_regs`` among them. The rest
+of the start:
+
+.. code-block:: text
+
+   signoff: PASS a1-top-flow (6886 s)
+   signoff: FAIL riverine_rmt_a1 (1006 s)
+   signoff: PASS a1-spares (4 s)
+   signoff: PASS a1-spares-fails (2 s)
+   signoff: PASS a1-layers (37 s)
+   signoff: PASS handoff-A1 (268 s)
+   signoff: PASS a1-bench-fails (30 s)
+   signoff: failed: rmt_slice riverine_rmt checks flat-timing riverine_rmt_a1 after 152 min
+
+   A1 SPARES PASS rmt_slice: 3 spare gates, under 30
+   A1 SPARES PASS riverine_rmt: 17 spare gates, under 30
+   LAYERS PASS rmt_slice: 18 base layers identical
+   LAYERS PASS riverine_rmt: 18 base layers identical
+
+   PASS  frozen       3 of 3 items passed, 111 s
+   SIGNOFF FAIL riverine_rmt_a1 (not signed off): 28 passed; failed: ir, slack, electrical; not applicable: antenna, rebuilt, record
+   slack setup/func/SS: -0.071551 ns, ahb_haddr[10] to u_ahb.ahb_hrdata[17]$_SDFFE_PN0P_/D; 1 of 13831 endpoints miss
+
+Without rows of its own in ``signoff/pending`` the A1 top's misses failed rather than stood open. Besides A0's drop, hold
+and slew, A1 misses setup by 71.6 ps on the status read of change 2: five spare gates in a chain from the address to
+``ahb_hrdata[17]``. Only new or resized cells could mend that, so it is listed (rows ``riverine_rmt_a1:*``) and not mended.
+The layer comparison keeps every base layer; the changed shapes are counted in the integration notes (section Revision A1).
+The rmt_slice and checks failures of this start are the stopped slice run and the spare check, both taken up above.
 
 What was not run, or not finished, when this record was written
 ----------------------------------------------------------------
 
-- The top's A1 route, sign-off run, spare count, layer comparison and hand-off views (still running).
+- The A1 top's sign-off run again with its pending rows (started with its own output folder; its verdict is given below
+  only if it ended before this record was committed).
 - The second round of the top's timing ECO (stopped at EST-0104 twice; off).
 - A single start from an empty build folder to the end: the record took four starts in one clone, the last three from
   saved stages, each named above with its commit.
