@@ -257,8 +257,12 @@ The rmt_slice and checks failures of this start are the stopped slice run and th
 What was not run, or not finished, when this record was written
 ----------------------------------------------------------------
 
-- The A1 top's sign-off run again with its pending rows (started with its own output folder; its verdict is given below
-  only if it ended before this record was committed).
+- Nothing else of the stages above. The A1 top's sign-off run was run again alone with those rows, with its own output
+  folder, at commit 6a6a818 (1,006 s before, about 18 minutes here):
+
+  .. code-block:: text
+
+     SIGNOFF OPEN riverine_rmt_a1 (not signed off): 28 passed; open: ir, slack, electrical; not applicable: antenna, rebuilt, record
 - The second round of the top's timing ECO (stopped at EST-0104 twice; off).
 - A single start from an empty build folder to the end: the record took four starts in one clone, the last three from
   saved stages, each named above with its commit.

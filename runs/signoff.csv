@@ -15,6 +15,22 @@ riverine_rmt,setup_slack_ns,-0.000768
 riverine_rmt,synth_cells,19518
 riverine_rmt,timed_endpoints,31570
 riverine_rmt,wire_length_um,364100
+riverine_rmt_a1,bench_headers_per_cycle,7.5
+riverine_rmt_a1,bench_latency_cycles,7
+riverine_rmt_a1,bench_latency_spread_cycles,0
+riverine_rmt_a1,cell_area_um2,4455.21
+riverine_rmt_a1,core_area_um2,144099
+riverine_rmt_a1,die_area_um2,144944
+riverine_rmt_a1,excepted_endpoints,3020
+riverine_rmt_a1,exceptions,14
+riverine_rmt_a1,hold_slack_ns,-0.007805
+riverine_rmt_a1,max_delays_ns,0.943
+riverine_rmt_a1,period_ns,0.943
+riverine_rmt_a1,power_mw,290.065
+riverine_rmt_a1,setup_slack_ns,-0.071551
+riverine_rmt_a1,synth_cells,19767
+riverine_rmt_a1,timed_endpoints,31572
+riverine_rmt_a1,wire_length_um,364360
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
