@@ -258,7 +258,7 @@ What was not run, or not finished, when this record was written
 ----------------------------------------------------------------
 
 - Nothing else of the stages above. The A1 top's sign-off run was run again alone with those rows, with its own output
-  folder, at commit 6a6a818 (1,006 s before, about 18 minutes here):
+  folder, at commit d96ec0b (1,006 s before, about 18 minutes here):
 
   .. code-block:: text
 
