@@ -110,9 +110,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # laid again shorter (12.8 fF of load down to 7.7 fF). A margin of 15 ps against that added about
 # 2,950 cells in record Make signoff 6, whose route then stalled at 136 to 160 violations. So the first
 # round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean), and a second round
-# (ECO2_HOLD_MARGIN) repairs what remains on the wires that the first round's route laid.
+# (stage eco2) repairs what remains on the wires that the first round's route laid.
 export ECO_HOLD_MARGIN = 5
-export ECO2_HOLD_MARGIN = 5
 # The port budgets' reference registers are those of the placed tree, which sign-off chooses again on
 # the extracted one: the same top read setup -28.5 ps at ahb_hrdata[9] here and -0.8 ps at sign-off.
 # With the constraints read again over the extraction (ECO_REREAD_SDC), the setup repair of the first
@@ -136,11 +135,11 @@ export ECO_ROUTE_END_ITERATION = 12
 export ECO_STRIP_PINS = SE
 
 # eco2
-# The second round runs only where flow/riverine_rmt/eco2.tcl prepares its database, and that script is
-# not there: the first round's copy carries stale guides, and with a global route of the whole level in a
-# session before it the round still stopped at its first repair (EST-0104, record Make signoff 7). That
-# global route routes no net, and the repair works only when it, or an estimate from the placement, runs
-# in the round's own session. ECO2_HOLD_MARGIN above is the margin that the round takes once it runs.
+# A second round of the same repair on the first round's routed copy, with hold repaired to 5 ps on the wires
+# that the first round laid and no nets routed anew by pin name. Its first two tries stopped at the first repair
+# (EST-0104, record Make signoff 7): the copy's guides are those of the incremental global route, and the
+# resizer's estimate needs a global route in the round's own session, which the round now runs.
+export ECO2_HOLD_MARGIN = 5
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

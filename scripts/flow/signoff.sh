@@ -9,6 +9,9 @@ mkdir -p build/signoff_all
 cores=${NUM_CORES:-8}
 # cores left beside the top's flow, whose thread count the Makefile pins
 side_cores=${SIDE_CORES:-3}
+# cores of the top's A1 beside the top's sign-off and own scripts: its route of the whole level took
+# 110 minutes on 3 threads in record Make signoff 7, and was then the longest step of the run
+a1_top_cores=${A1_TOP_CORES:-6}
 start=$SECONDS
 failed=""
 
@@ -58,6 +61,8 @@ if [ -n "$slice_pid" ]; then
         grep -q "^signoff: PASS $name " build/signoff_all/rmt_slice.step || failed="$failed $name"
     done
 fi
+# whether the top's second ECO round ran or stopped (the level then carries the first round's database)
+[ -f build/riverine_rmt/eco2.status ] && echo "signoff: riverine_rmt eco2: $(cat build/riverine_rmt/eco2.status)"
 if [[ $failed == *rmt_slice-flow* || $failed == *riverine_rmt-flow* ]]; then
     echo "signoff: failed:$failed after $(((SECONDS - start) / 60)) min"
     exit 1
@@ -66,11 +71,11 @@ fi
 # the top's A1 beside its sign-off and own scripts
 top_a1_pid=""
 if [[ $failed != *a1-slice-flow* ]]; then
-    step a1-top-flow make build/a1/riverine_rmt/final.odb build/a1/riverine_rmt/netlist.v A1_THREADS="$side_cores" \
+    step a1-top-flow make build/a1/riverine_rmt/final.odb build/a1/riverine_rmt/netlist.v A1_THREADS="$a1_top_cores" \
         > build/signoff_all/riverine_rmt_a1.step 2>&1 &
     top_a1_pid=$!
 fi
-top_cores=$((cores > side_cores + 2 ? cores - side_cores : cores))
+top_cores=$((cores > a1_top_cores + 2 ? cores - a1_top_cores : cores))
 
 # the committed feed points against those of the top's floorplan, ahead of its static drop analysis
 step power-sources make check-power-sources
