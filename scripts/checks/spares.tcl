@@ -55,7 +55,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     # A spare flop far from its clock leaf gets a buffer of its own beside it, named after the flop with
     # _clock (flow/riverine_rmt/spare_clock.tcl): that buffer is part of the clock tree, not a spare.
-    set spare_clock [expr {[string match spare_*_flop_*_clock [$inst getName]] && [string match BUF* $name]}]
+    # Only a buffer that drives the clock pin of the flop whose name it carries counts so; any other cell
+    # of such a name is judged as a spare, and a buffer there is neither a spare flop nor a spare gate.
+    set spare_clock 0
+    if {[string match spare_*_flop_*_clock [$inst getName]] && [string match BUF* $name]} {
+        set flop [$block findInst [string range [$inst getName] 0 end-6]]
+        set output [[$inst findITerm Y] getNet]
+        if {$flop ne "NULL" && $output ne "NULL" && [[$flop findITerm CLK] getNet] eq $output} {
+            set spare_clock 1
+        }
+    }
     if {![string match spare_* [$inst getName]] || $spare_clock} {
         if {[regexp {^(SDFH|DFF)} $name]} {
             dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1

@@ -87,3 +87,7 @@ check-spares-riverine_rmt: $(call checks_odb,riverine_rmt)
 check-spares-fails: $(call checks_odb,rmt_slice)
 	$(call checks_fail,CHECK_ODB=$< CHECK_CASE=tests/cases/checks_spares_cluster_removed.tcl $(checks_openroad) scripts/checks/spares.tcl,build/checks/cases/spares.log)
 	grep -q '^case: removed' build/checks/cases/spares.log && grep -q '^FAIL .* over 25 um from a spare' build/checks/cases/spares.log
+	$(call checks_fail,CHECK_ODB=$< CHECK_CASE=tests/cases/checks_spares_clock_buffer_stray.tcl $(checks_openroad) scripts/checks/spares.tcl,build/checks/cases/spares_clock.log)
+	grep -q '^case: added spare_stray_flop_0_clock' build/checks/cases/spares_clock.log && \
+		grep -q '^FAIL spare spare_stray_flop_0_clock is a BUFx4_ASAP7_75t_L, neither a spare flop nor a spare gate' \
+		build/checks/cases/spares_clock.log
