@@ -86,8 +86,8 @@ Plan review
    * - R14
      - Slice timing views written with ``set_driving_cell`` on the clock read hold about 23 ps better at the top than flat timing.
      - minor
-     - Views are written from an SDC without it, one corner per session, from the routed slice and its extraction.
-     - ``make flat-timing``, with its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation``. The gap is gone on the signed-off slice (record Flat timing 3). Open until a flat run passes.
+     - Views are written from an SDC without it, one corner per session, from the routed slice and its extraction. A model keeps one late delay per output arc, which the top derated again: its delays to the outputs are written without derating, and the fast and typical views hold the early arrivals (record Make signoff 8).
+     - ``make flat-timing``, with its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation``. The driving-cell gap is gone (record Flat timing 3); the late-delay gap was 10.7 ps in record Make signoff 7. Open until a flat run passes.
 
 Second review cases
 -------------------

@@ -43,6 +43,13 @@ missing. Nothing in ``build/`` is committed.
 The timing models are written without a driving cell on the clock ports, because the model would count that cell's delay into
 every arc. The chip's own clock driver takes its place.
 
+Each timing model holds one delay table per arc to an output. Those delays are written without on-chip derating, so that the
+level that places the block applies its own derating to them once; the setup and hold checks at the inputs keep the block's
+derating (5% on cells and wires, 10% on the SRAMs), since a level above does not derate checks. In the fast and typical
+models each clock-to-output arc holds the early (shortest) arrival, for hold; in the slow model it holds the late one, for
+setup. Setup at FF and TT and hold at SS, on paths that leave the block, therefore read optimistic through these models:
+judge them with the netlist and SPEF, as the project's flat timing check does at SS and FF.
+
 The kit's extraction rules (``rcx_patterns.rules``) hold one process corner, so the SPEF of every corner is the extraction of
 the final stage (OpenROAD ``extract_parasitics`` with those rules). The sign-off run's SS, TT and FF extractions of the same
 databases are identical to it apart from the date line.
