@@ -5,7 +5,9 @@ FLAT_TOP_NETLIST ?= build/riverine_rmt/final.v
 FLAT_TOP_SPEF ?= build/riverine_rmt/final.spef
 FLAT_TOP_REPORT ?= build/signoff/riverine_rmt/report.json
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+# TT as well: the slice's typical view holds early clock-to-output arrivals, so the top's own setup at TT
+# reads optimistic on paths that leave a slice, and only this check reads them whole
+FLAT_CORNERS ?= slow typical fast
 FLAT_DIR ?= build/checks/flat
 
 .PHONY: flat-timing
