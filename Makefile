@@ -157,18 +157,21 @@ build/%/eco.odb: build/%/eco.key build/%/route.odb
 eco2_hold_margin = $(shell sed -n 's/^export ECO2_HOLD_MARGIN *= *//p' flow/$(1)/config.mk)
 build/%/eco2.odb: build/%/eco2.key build/%/eco.odb
 	rm -f build/$*/eco2.status
-	$(if $(call eco2_hold_margin,$*),\
+	margin='$(call eco2_hold_margin,$*)'; \
+	if [ -z "$$margin" ]; then \
+		cp build/$*/eco.odb $@ && cp build/$*/eco.sdc build/$*/eco2.sdc && \
+		echo "no round 2 at this level" > build/$*/eco2.status; \
+	else \
 		$(call stage_in,$*,eco,5_route) && rm -f $(call results,$*)/5_eco.odb $(call results,$*)/5_eco.sdc && \
 		if $(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 ECO_ROUND=2 \
-				ECO_HOLD_MARGIN=$(call eco2_hold_margin,$*) ECO_STRIP_PINS=; then \
+				ECO_HOLD_MARGIN=$$margin ECO_STRIP_PINS=; then \
 			$(call stage_out,$*,5_eco,eco2) && echo "round 2 ran" > build/$*/eco2.status; \
 		else \
 			echo "eco2: WARNING round 2 stopped; the level goes on from the first round's database"; \
-			echo "round 2 stopped, the first round's database carried (log 5_5_eco2)" > build/$*/eco2.status; \
+			echo "round 2 stopped; the first round's database carried (log 5_5_eco2)" > build/$*/eco2.status; \
 			cp build/$*/eco.odb $@ && cp build/$*/eco.sdc build/$*/eco2.sdc; \
-		fi,\
-		cp build/$*/eco.odb $@ && cp build/$*/eco.sdc build/$*/eco2.sdc && \
-		echo "no round 2 at this level" > build/$*/eco2.status)
+		fi; \
+	fi
 
 # metal fill, extraction, final reports and GDS
 build/%/final.odb: build/%/final.key build/%/eco2.odb
