@@ -641,3 +641,24 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 DRC
      - 4,455
      - Make signoff 7: the top's timing ECO in two rounds
+   * - Make signoff 8, slice
+     - slice
+     - from an empty build folder (first start stopped at the ``eco2`` rule, second start in the same clone) to its
+       sign-off run with the views that hold early output arrivals, and revision A1 with its sign-off run
+     - +33.6 (A1 +33.5)
+     - 0
+     - +8.4 (A1 +8.2)
+     - 0
+     - 0 router, 0 DRC
+     - 3,302
+     - Make signoff 8: slice views with early arrivals, and the top's second ECO round
+   * - Make signoff 8, top (to the first ECO round)
+     - top
+     - synthesis to the first ECO round on the new slice views; the record stops in that round's route
+     - -28.6 (ECO, before repair)
+     - -43.8
+     - -21.8 (ECO, before repair)
+     - 0
+     - 0 router
+     - -
+     - Make signoff 8: slice views with early arrivals, and the top's second ECO round
