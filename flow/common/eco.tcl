@@ -89,19 +89,6 @@ if {[env_var_exists_and_non_empty ECO_ROUND]} {
     set round $::env(ECO_ROUND)
 }
 
-# A later round starts from the previous round's routed copy, whose guides are those of its incremental
-# global route. The resizer's global-route estimate then stopped at the round's first repair (EST-0104,
-# record Make signoff 7), also after a global route of the whole level in a session before the round;
-# with that global route in the round's own session, sessions on the same database repaired. It gives
-# every net its guides again, with the level's layer settings, and leaves every wire in place; it serves only
-# the estimate, so overflow there does not stop the round.
-if {$round >= 2} {
-    if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-        source $::env(FASTROUTE_TCL)
-    }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco${round}_congestion.rpt -congestion_iterations 30 -allow_congestion
-}
-
 # The resizer estimates the nets that it changes from the global route, so that source is set
 # before the extracted parasitics are read over it. The nets of clock settings built above have
 # no global route yet, and the resizer stops on them (RSZ-0074), so it then estimates from the

@@ -109,8 +109,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # record Make signoff 5 a scan hop repaired to +6.0 ps read -7.8 ps at sign-off once its wire had been
 # laid again shorter (12.8 fF of load down to 7.7 fF). A margin of 15 ps against that added about
 # 2,950 cells in record Make signoff 6, whose route then stalled at 136 to 160 violations. So the first
-# round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean), and a second round
-# (stage eco2) repairs what remains on the wires that the first round's route laid.
+# round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean); a second round (stage eco2)
+# that would repair what remains on the wires that the first round's route laid is off (see eco2 below).
 export ECO_HOLD_MARGIN = 5
 # The port budgets' reference registers are those of the placed tree, which sign-off chooses again on
 # the extracted one: the same top read setup -28.5 ps at ahb_hrdata[9] here and -0.8 ps at sign-off.
@@ -135,11 +135,13 @@ export ECO_ROUTE_END_ITERATION = 12
 export ECO_STRIP_PINS = SE
 
 # eco2
-# A second round of the same repair on the first round's routed copy, with hold repaired to 5 ps on the wires
-# that the first round laid and no nets routed anew by pin name. Its first two tries stopped at the first repair
-# (EST-0104, record Make signoff 7): the copy's guides are those of the incremental global route, and the
-# resizer's estimate needs a global route in the round's own session, which the round now runs.
-export ECO2_HOLD_MARGIN = 5
+# A second round of the same repair on the first round's routed copy would repair on the wires that the first round
+# laid. On that copy the resizer stops at its first repair (EST-0104, inconsistent parasitics state): in record Make
+# signoff 7 with a global route in a session before the round, and in Make signoff 8 with a global route in the round's
+# own session and, in a scratch session on the same copy, with an estimate from the placement. Round 1's own database
+# (5_route.odb from the detailed route) repairs with the same commands, so the cause lies in the copy that its route
+# sessions write, and it is not found. The round is off: without ECO2_HOLD_MARGIN here the stage passes the database
+# through.
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl
