@@ -103,19 +103,51 @@ The first round's route with the other wires kept went 8,848 and 737 violations 
 8,520 and 737, then clean after five) and then stopped at a pin without access (``g_slice[3].u_buffer.g_word[0].word[11]/D``) 35 minutes in; its next attempt routes that cell's
 nets anew as well.
 
+The second attempt routed clean (8,845, 734, 439, 22, 2, 2 and 0 violations in seven passes), and the round read:
+
+.. code-block:: text
+
+   eco before: setup WNS -28.6 ps TNS -43.8 ps (slow), hold WNS -21.8 ps TNS -360.5 ps (fast)
+   eco before: 45 slew and load misses
+   eco round 1: 636 cells added, 50 resized, 0 removed
+   eco round 1: route with the other wires kept clean
+   eco after round 1: setup WNS -2.0 ps TNS -2.0 ps (slow), hold WNS -7.7 ps TNS -63.8 ps (fast)
+   eco after round 1: 0 slew and load misses
+
+Against Make signoff 7 (after round 1: setup -28.5 ps, hold -7.8 ps, 42 slew and load misses) the slew and load misses
+are gone and setup reads -2.0 ps; hold is unchanged. The repair found 225 slew violations and added 235 hold buffers.
+
+The second round stopped again at its first repair, and the stage passed the first round's database on, as built:
+
+.. code-block:: text
+
+   eco before: setup WNS -2.0 ps TNS -2.0 ps (slow), hold WNS -7.7 ps TNS -63.8 ps (fast)
+   eco before: 0 slew and load misses
+   repair_design -verbose -slew_margin 35
+   [ERROR EST-0104] inconsistent parasitics state
+
+   signoff: riverine_rmt eco2: round 2 stopped; the first round's database carried (log 5_5_eco2)
+
+No congestion report was written and no router line logged, so the global route of the whole level that the round now
+runs in its own session did nothing that showed. Two scratch sessions on a copy of the same database, each running
+``flow/common/eco.tcl`` with ``ECO_ROUND=2`` and 2 threads beside the run, gave the same: with markers around that global
+route, it began and ended at once and the repair stopped at EST-0104; with an estimate from the placement in its place,
+the repair stopped at EST-0104 too. The earlier finding (record Make signoff 7) that either made the repair run on that
+kind of database does not hold here. The round is off from commit a74206a, whose ``eco.tcl`` no longer runs that global
+route.
+
 Where this record ends
 ----------------------
 
-This record was written at 08:05 UTC, with the run in the first ECO round's second route attempt. The second ECO round,
-the top's final stage and sign-off run, the own scripts (flat timing among them), the top's A1 and the hand-off views of
-this start are not in it, and none of their figures here is claimed. The run of record for the README, the pending rows
-and release 1.0 stays Make signoff 7.
+This record was written with the run at the top's sign-off run. The top's verdict, the own scripts (flat timing among
+them), the top's A1 and the hand-off views of this start are not in it unless a section below gives them, and no figure
+of theirs is claimed. The run of record for the README, the pending rows and release 1.0 stays Make signoff 7.
 
 What was not run or not checked
 -------------------------------
 
-- The ``eco2`` rule's branch that runs a second round was read (``make -n`` and ``sh -n``), not run; the round itself
-  has not run on this start.
-- The new views were judged by the probe above and by the slice's own log lines, not yet by a flat run of the top built
-  on them.
+- The ``eco2`` rule's branch that runs a second round ran on the top and stopped as above; its fallback carried the first
+  round's database.
+- The new views were judged by the probe above and by the slice's own log lines, not by a flat run of the top built on
+  them unless a section below gives it.
 - Flat timing at TT (commit b767ece) has not run.
