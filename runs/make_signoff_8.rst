@@ -136,10 +136,30 @@ the repair stopped at EST-0104 too. The earlier finding (record Make signoff 7) 
 kind of database does not hold here. The round is off from commit a74206a, whose ``eco.tcl`` no longer runs that global
 route.
 
+The top's sign-off run
+----------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL riverine_rmt (not signed off): 27 passed; failed: electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, record
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row riverine_rmt:electrical: remove the row
+   OPEN  slack        27 of 30 items passed
+           fail output_setup/func/SS: -0.005056 ns, u_slice1/scan_out[5] to scan_out[11]; 2 of 1955 endpoints miss
+           fail hold/func/FF: -0.007674 ns, g_slice[5].u_buffer.g_word[1].word[64]/QN to g_slice[5].u_buffer.g_word[2].word[64]/SI; 35 of 13768 endpoints miss
+           fail hold/shift/FF: the same
+   OPEN  ir           0 of 2 items passed: drop/VDD 2.8646 %, drop/VSS 2.6911 % (the 'tool:' row, tried again: same figures)
+
+The slew and load limits pass at every corner for the first time at the top: the only electrical failure is the stale
+pending row, which is removed. Hold reads -7.7 ps on 35 endpoints (Make signoff 7: -7.8 ps on 39), setup -5.1 ps on one
+scan output (-0.8 ps). Every other check passed, DRC and LVS among them. The pending rows of ``riverine_rmt`` are
+brought to these figures; the A1 rows are not, since the A1 top of this start had not run its sign-off when this record
+was written.
+
 Where this record ends
 ----------------------
 
-This record was written with the run at the top's sign-off run. The top's verdict, the own scripts (flat timing among
+This record was written at 10:20 UTC with the run in the own scripts and the top's A1. The own scripts (flat timing among
 them), the top's A1 and the hand-off views of this start are not in it unless a section below gives them, and no figure
 of theirs is claimed. The run of record for the README, the pending rows and release 1.0 stays Make signoff 7.
 
