@@ -507,13 +507,16 @@ def top_model(netlist, simulation):
     nearly_full = []
     for k in range(8):
         write = [q(f"g_slice[{k}].u_buffer.write_gray[{bit}]") for bit in range(3)]
+        pending = q(f"g_slice[{k}].u_buffer.write_pending")
         read = [q(f"g_slice[{k}].u_buffer.g_pointer_sync[{bit}].u_sync_read.stage2") for bit in range(3)]
         full_bits = 0
         nearly_bits = 0
         for index in range(s.samples):
             w = [(value >> index) & 1 for value in write]
             r = [(value >> index) & 1 for value in read]
+            # the free slot: a push is counted from the edge after it, before its pointer moves
             write_bin = (w[2] << 2) | ((w[2] ^ w[1]) << 1) | (w[2] ^ w[1] ^ w[0])
+            write_bin += (pending >> index) & 1
             read_bin = (r[2] << 2) | ((r[2] ^ r[1]) << 1) | (r[2] ^ r[1] ^ r[0])
             fill = (write_bin - read_bin) & 7
             if fill & 4:
@@ -527,8 +530,8 @@ def top_model(netlist, simulation):
     dp_read = q("u_ahb.dp_read")
     dp_table = q("u_ahb.dp_table")
     room_dp = n(select(full, dp_slice))
-    send = hresetn & stalled & dp_read & n(q("u_ahb.dp_sent")) & core_ready & n(flushing) & (n(dp_table) | room_dp)
-    push_all = (hresetn & ready & dp_write_cmd) | (send & dp_table)
+    send = stalled & dp_read & n(q("u_ahb.dp_sent")) & core_ready & n(flushing) & (n(dp_table) | room_dp)
+    push_all = (ready & dp_write_cmd) | (send & dp_table)
     push = [push_all & select([mask if j == k else 0 for j in range(8)], dp_slice) for k in range(8)]
     room = [n(full[k]) & n(push[k] & nearly_full[k]) for k in range(8)]
     room_addr = select(room, [address[6], address[7], address[9]])

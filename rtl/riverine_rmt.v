@@ -52,6 +52,7 @@ module riverine_rmt (
   // ahb-lite port and registers
   wire         buffer_reset;
   wire [7:0]   push;
+  wire         push_commit;
   wire [11:0]  push_command;
   wire [511:0] write_data;
   wire [7:0]   full;
@@ -84,6 +85,7 @@ module riverine_rmt (
     .flush_req      (flush_req),
     .buffer_reset   (buffer_reset),
     .push           (push),
+    .push_commit    (push_commit),
     .push_command   (push_command),
     .write_data     (write_data),
     .full           (full),
@@ -121,6 +123,7 @@ module riverine_rmt (
         .hclk         (hclk),
         .buffer_reset (buffer_reset),
         .push         (push[k]),
+        .push_commit  (push_commit),
         .push_command (push_command),
         .push_data    (write_data[64 * k +: 64]),
         .full         (full[k]),

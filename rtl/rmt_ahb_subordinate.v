@@ -20,6 +20,7 @@ module rmt_ahb_subordinate (
 
   output wire         buffer_reset,
   output wire [7:0]   push,
+  output wire         push_commit,
   output wire [11:0]  push_command,
   output wire [511:0] write_data,
   input  wire [7:0]   full,
@@ -134,18 +135,24 @@ module rmt_ahb_subordinate (
 
   wire stall_abort = stalled & ~core_ready_sync;
   wire grant_write = stalled & dp_write_cmd & core_ready_sync & ~flushing & room_dp;
-  wire send = ahb_hresetn & stalled & dp_read & ~dp_sent & core_ready_sync & ~flushing & (~dp_table | room_dp);
+  wire send = stalled & dp_read & ~dp_sent & core_ready_sync & ~flushing & (~dp_table | room_dp);
   wire done = stalled & dp_read & dp_sent & core_ready_sync & (ack_sync == req_phase);
   wire done_error = done & response_error;
   wire new_error = data_end & start & access_bad;
   wire error_set = new_error | stall_abort | done_error;
 
   // pushes
-  wire       push_write = ahb_hresetn & data_end & dp_write_cmd;
+  // ahb_hresetn may fall at any moment, so it stays out of the next state of every register that keeps its value
+  // through a fabric reset: the request register, and the buffers' storage and write pointers. A push writes its
+  // storage word at this edge whatever the port; the port decides, in one register of each buffer, whether the
+  // write pointer takes the word at the next edge (see rmt_cmd_buffer). A request goes out whatever the port, and
+  // the flush that the reset starts discards it.
+  wire       push_write = data_end & dp_write_cmd;
   wire       push_read = send & dp_table;
   wire [7:0] slice_select = 8'd1 << dp_slice;
 
   assign push = {8{push_write | push_read}} & slice_select;
+  assign push_commit = ahb_hresetn;
 
   // registers
   reg  [31:0]  read_hi;

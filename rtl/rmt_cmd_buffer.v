@@ -4,6 +4,7 @@ module rmt_cmd_buffer (
   input  wire        hclk,
   input  wire        buffer_reset,
   input  wire        push,
+  input  wire        push_commit,
   input  wire [11:0] push_command,
   input  wire [63:0] push_data,
   output wire        full,
@@ -24,16 +25,28 @@ module rmt_cmd_buffer (
 );
 
   // write pointer
+  // A push writes the storage word at the free slot at its edge, and the pointer takes the word one edge later,
+  // when the push was committed: push_commit (the fabric reset's port, which may fall at any moment) reaches only
+  // the one register write_pending, so the pointer registers and the storage gates never sample the port, and the
+  // pointer never moves without its word. A word written but not committed lies beyond the pointer, where the
+  // next push writes it again before its own commit.
   reg  [2:0] write_gray;
+  reg        write_pending;
   wire [2:0] write_bin = {write_gray[2], write_gray[2] ^ write_gray[1], write_gray[2] ^ write_gray[1] ^ write_gray[0]};
   wire [2:0] write_bin_next = write_bin + 3'd1;
+  wire [2:0] write_slot = write_bin + {2'd0, write_pending};
+  wire       store = push & ~full;
 
   always @(posedge hclk) begin
     if (buffer_reset) begin
       write_gray <= 3'd0;
-    end else if (push) begin
+    end else if (write_pending) begin
       write_gray <= write_bin_next ^ {1'b0, write_bin_next[2:1]};
     end
+  end
+
+  always @(posedge hclk) begin
+    write_pending <= ~buffer_reset & store & push_commit;
   end
 
   // storage words, written in the hclk domain
@@ -48,7 +61,7 @@ module rmt_cmd_buffer (
 
       rmt_clock_gate u_word_gate (
         .clk         (hclk),
-        .enable      (push & (write_bin[1:0] == i)),
+        .enable      (store & (write_slot[1:0] == i)),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -82,9 +95,9 @@ module rmt_cmd_buffer (
     end
   endgenerate
 
-  // fill level seen from the hclk side
+  // fill level seen from the hclk side, a push counted from the edge after it
   wire [2:0] read_bin_sync = {read_gray_sync[2], read_gray_sync[2] ^ read_gray_sync[1], read_gray_sync[2] ^ read_gray_sync[1] ^ read_gray_sync[0]};
-  wire [2:0] fill = write_bin - read_bin_sync;
+  wire [2:0] fill = write_slot - read_bin_sync;
 
   assign full = fill[2];
   assign nearly_full = (fill == 3'd3);

@@ -78,3 +78,8 @@ reason = "a transfer starts on ahb_htrans[1]; SEQ and NONSEQ are taken alike (in
 patch = "tests/faults/xprop_output_valid_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
+
+[[fault]]
+patch = "tests/faults/fabric_reset_raw_push.patch"
+command = "make fabric-reset"
+says = "FABRIC RESET FAIL"

@@ -40,6 +40,8 @@ function_top=$!
 
 step xprop make xprop
 step xprop-fails make xprop-fails
+step fabric-reset make fabric-reset
+step fabric-reset-fails make fabric-reset-fails
 step slice-globalplace make ci-flow NUM_CORES=8
 step slice-early verdict build/ci/slice_early run signoff/rmt_slice.toml --early build/rmt_slice/globalplace.odb \
     --out build/ci/signoff_slice_early

@@ -86,6 +86,8 @@ step checks make checks CHECKS_STAGE=final NUM_CORES="$top_cores"
 step checks-fails make checks-fails CHECKS_STAGE=final NUM_CORES="$top_cores"
 step floorplan make check-floorplan FLOORPLAN_STAGE=final CHECK_ROUTED=1
 step xprop make xprop
+step fabric-reset make fabric-reset
+step fabric-reset-fails make fabric-reset-fails
 step flat-timing make flat-timing
 step flat-timing-fails make flat-timing-fails
 step flat-timing-fails-annotation make flat-timing-fails-annotation
