@@ -126,3 +126,8 @@ Second review cases
      - serious
      - Acceptance begins at E5, or at E6 when the rise falls in the window. A parser starts at E6.
      - bench run ``test=core_reset``, which accepts either edge and requires nothing earlier
+   * - C6
+     - ``ahb_hresetn`` falling asynchronously, as AHB-Lite allows, inside the setup window of the edge that ends a WRITE_CMD's data phase: the buffer's write-pointer registers took the push while the storage word's clock gate did not, so the pointer moved over a word that held an old command, which the core then executed again. A request toggle could likewise move without its fields.
+     - serious
+     - The port stays out of the next state of every register that keeps its value through a fabric reset. A push writes its storage word whatever the port, and one register a buffer decides from the port whether the write pointer takes the word at the next edge. A request is sent whatever the port, and the flush discards one sent in the reset's first cycle.
+     - ``make fabric-reset``: on the top's RTL, every flop whose next state reads ``ahb_hresetn`` is set to a constant with the port low; it fails on RTL whose push reads the port (``make fabric-reset-fails``, and a fault of the top's sign-off)

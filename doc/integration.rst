@@ -208,7 +208,8 @@ as the sign-off runs of record Make signoff 7 read it in mode ``func``. The port
 Resets
 ------
 
-Both resets are active low and must be asserted for at least three ``hclk`` cycles. Either can be asserted and released alone.
+Both resets are active low and must be asserted for at least three ``hclk`` cycles and at least six ``core_clk`` cycles.
+Either can be asserted and released alone, and either clock may run slower than its rated period.
 The interface specification (section Resets) gives what each does at the ports.
 
 .. list-table::
@@ -222,7 +223,7 @@ The interface specification (section Resets) gives what each does at the ports.
      - asynchronous, synchronized in the top by two ``core_clk`` stages; bounded to 943 ps from the port, no hold check
    * - ``ahb_hresetn``
      - north
-     - released synchronously to ``hclk``; input delay 1.0 ns, as the other AHB inputs
+     - asserted asynchronously, released synchronously to ``hclk``; input delay 1.0 ns, as the other AHB inputs
 
 After ``core_rst_n`` rises, let E1 be the first ``core_clk`` edge. The first header accepted is the one sampled at E5, or at E6
 when the release falls in the synchronizer's window, so the parser must start sending at E6 or later. The slices then
@@ -231,9 +232,10 @@ the first to be looked up. Until every slice has finished, an AHB access that ne
 When ``core_rst_n`` falls, the slices enter reset at the fourth ``core_clk`` edge after the fall (the fifth when the fall is in
 the synchronizer's window) and drop every header from the next edge on.
 
-A fabric reset leaves headers, lookups and counters running. ``ahb_hreadyout`` is high from the first ``hclk`` edge that samples
-``ahb_hresetn`` low. A transfer in the first cycle after the release is served, and one that needs the core domain is stalled
-for about ten ``hclk`` cycles while the core side sees the reset end.
+A fabric reset leaves headers, lookups and counters running. ``ahb_hresetn`` may fall at any moment, and no register that
+keeps its value through the reset reads it (``make fabric-reset`` checks this on the top's RTL). ``ahb_hreadyout`` is high from
+the first ``hclk`` edge that samples it low. A transfer in the first cycle after the release is served, and one that needs the
+core domain is stalled while the core side sees the reset end (interface specification, section Fabric reset).
 
 Port budgets and constraints
 ----------------------------

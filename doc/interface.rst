@@ -69,7 +69,7 @@ Block ports
      - 1
      - ``hclk``
      - north
-     - fabric reset, active low, released synchronously to ``hclk``
+     - fabric reset, active low, asserted asynchronously, released synchronously to ``hclk``
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      -
@@ -97,6 +97,7 @@ Block ports
 
 Every output is driven by a register. The east outputs of slice k come from the output registers of slice k,
 and the AHB outputs from registers in the ``hclk`` domain.
+Either clock may run slower than its rated period. A figure given at the rated clocks holds only at those periods.
 
 Header vector
 -------------
@@ -445,6 +446,7 @@ Commands are executed only while ``init_done`` is high.
 
 The event outputs pulse once for each header that is not marked ``init``. ``evt_subif_hit`` or ``evt_subif_miss`` tells whether a subinterface way hit,
 and ``evt_mac_hit`` or ``evt_mac_miss`` whether a MAC hit (exact or masked) exists.
+For the header sampled at edge e, the pulses are high in cycle e+4 only.
 
 Registers
 ---------
@@ -469,7 +471,7 @@ Every register is 32 bits wide. Only 32-bit accesses at aligned addresses are se
    * - 0x008
      - READ_HI
      - RO
-     - upper word of the last table or counter read of any slice
+     - upper word of the last table or counter read of any slice that ended with OKAY, 0 after ``ahb_hresetn``
    * - 0x100 + 0x40k
      - WDATA_LO
      - RW
@@ -523,8 +525,9 @@ A transfer gets the two-cycle ERROR response, and sets ``access_error``, in any 
 
 - ``ahb_hsize`` is not 2 (32 bits), or ``ahb_haddr[1:0]`` is not 0
 - the address is not in the register table
-- it needs the core domain (WRITE_CMD, READ_LO or a counter) while the core domain is in reset or its tables initialize
+- it needs the core domain (a write to WRITE_CMD, or a read of READ_LO or a counter) while the core domain is in reset or its tables initialize
 
+The ERROR response starts in the first cycle of the data phase, unless a core reset ends a stalled transfer, which then gets wait states first (see Core reset).
 Other registers answer with no wait state. Accesses that need the core domain are answered as follows.
 
 .. list-table::
@@ -549,7 +552,7 @@ A counter read after the east ports have been idle for 16 cycles counts every he
 Resets
 ------
 
-``core_rst_n`` and ``ahb_hresetn`` are asserted for at least three ``hclk`` cycles. Either can be asserted alone.
+``core_rst_n`` and ``ahb_hresetn`` are asserted for at least three ``hclk`` cycles and at least six ``core_clk`` cycles. Either can be asserted alone.
 
 Core reset
 ~~~~~~~~~~
@@ -567,22 +570,31 @@ Headers sampled at E5 to E259 leave with exception ``init`` and ``l3`` 0. ``init
 and the header sampled at E260 is the first to be looked up. All SRAM entries then read as 0, which is an invalid entry.
 With the later acceptance, every edge number moves one later.
 
-A core reset empties the command buffers, drops a command in a command register, clears the counters, and ends a read in progress with an ERROR response.
-Until every slice has finished initialization, accesses that need the core domain get ERROR. Other registers and the ``hclk`` domain are unaffected.
+A core reset empties the command buffers, drops a command in a command register, clears the counters, and ends a read in progress and a stalled WRITE_CMD with an ERROR response.
+The ``hclk`` side sees the core reset through a register and a two-stage synchronizer.
+A WRITE_CMD whose transfer starts after ``core_rst_n`` falls, up to the second ``hclk`` edge after the slices enter reset (the third when that synchronizer resolves late), may still get OKAY.
+Its command is dropped with the buffers. At the rated clocks that edge comes within six ``hclk`` cycles after the fall.
+Later accesses that need the core domain get ERROR until every slice has finished initialization.
+STATUS shows the end of initialization from the third ``hclk`` edge after E260, and such accesses are served from the third ``hclk`` edge after E261 (each one edge later when its synchronizer resolves late).
+At the rated clocks this is at most five ``hclk`` cycles after E260. Other registers and the ``hclk`` domain are unaffected.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``ahb_hresetn`` is the synchronous reset of the ``hclk`` domain. ``ahb_hreadyout`` is high from the first ``hclk`` edge at which the reset is sampled,
-and a transfer that was being stalled is abandoned. The registers of the ``hclk`` domain take their reset values.
-Headers, lookups and counters go on without a break.
+``ahb_hresetn`` may be asserted asynchronously and is released synchronously to ``hclk``.
+It is the synchronous reset of the ``hclk`` registers that have a reset value.
+``ahb_hreadyout`` is high from the first ``hclk`` edge at which the reset is sampled, which is the first or the second edge after an asynchronous fall,
+and a transfer that was being stalled is abandoned. Headers, lookups and counters go on without a break.
 
 The command buffers are emptied. A command already in a slice's command register is executed.
 A command in a buffer when the reset is sampled may still move into the command register before the core side sees the reset, so the order of the reset and that one command is free.
-No command is executed twice. The response of a table read that was in progress is discarded.
+A WRITE_CMD whose data phase ends at the edge where the reset is first sampled is either executed or dropped with the buffer,
+and a table or counter read request sent at that edge is discarded.
+No other command in a buffer is executed, and no command is executed twice. The response of a table read that was in progress is discarded.
 
 A transfer in the first cycle after the reset ends is served. One that needs the core domain is stalled with ``ahb_hreadyout`` low
-until the core side has seen the reset and its end, then served as usual. This takes about ten ``hclk`` cycles.
+until the core side has seen the reset and its end, then served as usual.
+The stall ends within six ``core_clk`` cycles plus six ``hclk`` cycles after the first edge that samples the reset high, which is within ten ``hclk`` cycles at the rated clocks.
 
 Scan
 ----

@@ -237,10 +237,13 @@ Clocks and resets
      - 10 ns
      - AHB-Lite subordinate, registers, command buffer storage and write pointers
 
-The clocks are asynchronous. Scan capture is timed as ``func``.
+The clocks are asynchronous, and either may run slower than its rated period. Scan capture is timed as ``func``.
 
 ``core_rst_n`` is synchronized by two stages (edges E1 and E2), registered in the top for each slice (E3) and registered again in the slice (E4).
-The top's own core logic uses the same E3 register. ``ahb_hresetn`` is released synchronously to ``hclk`` and is used directly as that domain's synchronous reset.
+The top's own core logic uses the same E3 register. ``ahb_hresetn`` may be asserted asynchronously and is released synchronously to ``hclk``.
+It is used directly as the synchronous reset of the ``hclk`` registers that have a reset value, and it never enters the next state of a register that keeps its value through a fabric reset.
+A push writes its command buffer storage word at its edge whatever the port, and one register of each buffer, ``write_pending``, samples the port and lets the write pointer take the word one ``hclk`` edge later.
+The read request is sent whatever the port, and the flush discards one sent in the reset's first cycle. ``make fabric-reset`` checks on the top's RTL that no register that keeps its value reads the port.
 Its copy in the core domain passes only through the flush handshake. Every register has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
 
 Crossings
@@ -340,20 +343,23 @@ In its own frame (orientation R0) the top-facing edge is the south edge, where t
      - 4,301 um2
      - six 16.72 x 42 um macros and one 14.63 x 6 um macro
    * - standard-cell area, synthesized
-     - 2,375 um2
+     - 2,351 um2
      - 16 masked entries (see Sizing)
    * - standard-cell area, routed
-     - about 3,230 um2
-     - 1.36 times the synthesized area, for scan, buffering, the clock tree, hold repair and spares
+     - about 3,361 um2
+     - 1.43 times the synthesized area, for taps, scan, buffering, the clock tree, hold repair, spares and the timing ECO, as the routed slice grew in record Slice cell growth
    * - core area at 54%
-     - about 13,950 um2
-     - (4,301 + 3,230) / 0.54
+     - about 14,190 um2
+     - (4,301 + 3,361) / 0.54
    * - core height
      - 49.41 um
      - 183 rows of 0.27 um, the 42 um macros plus a command band of 7.41 um
    * - core width
-     - 282.26 um
-     - core area over core height
+     - 287.23 um
+     - core area over core height, rounded up to the 0.054 um site
+   * - die
+     - 289.39 x 51.57 um
+     - core and a margin of 1.08 um on every side
    * - macro band
      - 157.1 um
      - the 64x28 macro and three pairs of 2 x 16.72 um with a 14.04 um pin channel each
@@ -361,7 +367,7 @@ In its own frame (orientation R0) the top-facing edge is the south edge, where t
      - 24 um
      - merge and output stages
    * - west zone
-     - 101.2 um
+     - 106.2 um
      - the rest of the width
 
 The six 256x64 macros stand upright in three facing pairs, flush with the north edge, with their pins facing into a shared channel of at least 14 um.
@@ -403,13 +409,13 @@ The top's signals reach slices 0 to 2 and 5 to 7 vertically on M7 over the slice
      - 16.2 um
      - 60 rows
    * - block width
-     - 295.27 um
-     - slice width plus two margins
+     - 300.24 um
+     - slice width plus two margins, rounded up to the site
    * - block height
      - 482.76 um
      - eight slices, the strip, eight channels and two margins
    * - aspect
-     - 1.635
+     - 1.608
      - height over width, against about 1.6
 
 The top routes on M1 to M7. Its grid adds M7 straps over the whole block, joined to the slices' M6 pins, and the M7 straps are the block's supply pins.
@@ -419,9 +425,9 @@ Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 3% static drop of the requirements is shared between the levels, because their drops add: 1.0% inside the slice and 2.0% at the top.
-Each 256x64 macro is taken at 3.5 mW and the 64x28 macro at 1.0 mW. The slice is fed over its M6 pins.
-The chip's M8 straps run east to west at a pitch of 40 um for each rail, so the top is fed at every point where one of its M7 straps crosses them, 40 um apart along each strap.
-The top's M7 straps are 0.544 um wide, the widest that the technology allows, with one pair of rails every 10.8 um.
+Each 256x64 macro is taken at 3.5 mW. The 64x28 macro is taken at its view's 2.98 mW, above the 1.0 mW of the requirements, because the sign-off command cannot lower a macro's own figure. The slice is fed over its M6 pins.
+The chip's M8 straps run east to west, 20 um apart for each rail with VDD and VSS offset by 10 um, so the top is fed wherever one of its M7 straps crosses an M8 strap of its rail, every 20 um along each strap (integration notes, section Supplies).
+The top's M7 straps are 0.544 um wide, the widest that the technology allows, with one pair of rails every 5.4 um.
 Closer pairs lower the drop but take the M7 tracks on which the top's signals reach the far slices, and with pairs every 2.7 um or 3.6 um the top's global route either kept overflow or lengthened those signals beyond repair.
 
 Spare cells
