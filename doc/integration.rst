@@ -6,9 +6,11 @@ It contains eight hardened slices (``rmt_slice``), which the chip never sees apa
 pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
 is a metal-only respin of A0 (see Revision A1).
 
-The figures below come from the build of record Make signoff 7 unless another run is named. That build is not signed off at
-the top: hold (-7.8 ps at FF on 39 scan hops), setup (-0.8 ps at SS on one scan output), slew on 12 pins at SS and the sign-off
-command's static drop miss their targets there, and each miss is listed with its figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
+The figures below come from the build of record Make signoff 7 unless another run is named. The top of that build, and the
+top of record Make signoff 8, are built from the RTL before the fabric-reset change of commit 6792a91, and no top is yet laid
+out from the current RTL. Neither is signed off at the top: on Make signoff 8, hold (-7.7 ps at FF on 35 scan hops), setup
+(-5.1 ps at SS on one scan output) and the sign-off command's static drop miss their targets, and each miss is listed with its
+figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
 
 Views
 -----

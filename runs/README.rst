@@ -652,13 +652,35 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router, 0 DRC
      - 3,302
      - Make signoff 8: slice views with early arrivals, and the top's second ECO round
-   * - Make signoff 8, top (to the first ECO round)
+   * - Make signoff 8, top
      - top
-     - synthesis to the first ECO round on the new slice views; the record stops in that round's route
-     - -28.6 (ECO, before repair)
-     - -43.8
-     - -21.8 (ECO, before repair)
+     - synthesis on the new slice views to the top's sign-off run: one ECO round (the second stopped, EST-0104), SIGNOFF
+       FAIL only on a stale pending row (every slew and load limit passes); open: slack, ir
+     - -5.1
+     - -
+     - -7.7
      - 0
-     - 0 router
+     - 0 router, 0 DRC
      - -
      - Make signoff 8: slice views with early arrivals, and the top's second ECO round
+   * - Make signoff 9, slice
+     - slice
+     - from an empty build folder at 7fc564f, sign-off at 6792a91 (slice inputs equal): SIGNOFF PASS, 28 checks
+     - +33.6
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 DRC
+     - 3,302
+     - Make signoff 9: the fabric-reset repair, stopped at the top's global route
+   * - Make signoff 9, top
+     - top
+     - the fabric-reset RTL to global route: overflow cleared only after a second series of extra iterations (28.7
+       minutes), hold -74.3 after the stage's repair; stopped in the incremental route after it
+     - +11.3 (global route, after repair)
+     - -
+     - -74.3 (global route, after repair)
+     - 0 after the first route, then not ended
+     - -
+     - -
+     - Make signoff 9: the fabric-reset repair, stopped at the top's global route
