@@ -684,3 +684,14 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Make signoff 9: the fabric-reset repair, stopped at the top's global route
+   * - Make signoff 9, top, third start
+     - top
+     - global route with its own adjustment of 0.20 (commit 5d63084): no overflow after 9 extra iterations; the route
+       gate stopped the flow on the response register (hold buffers after the response mux)
+     - -60.5 (global route, after repair)
+     - -
+     - -24.2 (global route, after repair)
+     - 0
+     - -
+     - -
+     - Make signoff 9: the fabric-reset repair, stopped at the top's global route

@@ -79,7 +79,65 @@ The command buffers' logic grows by 1.4% with the repair, and the top's placemen
 router's negotiation, which on this floorplan had cleared its overflow within about ten extra iterations in earlier
 records (Top closure 1), here spread overflow from two edges to hundreds while it pushed the buffers' clock and enable
 nets around in the channels, and hold at the storage words' scan inputs then read up to 120 ps short. The cause is not
-yet isolated: trial global routes on this run's clock-tree database follow below where they ended.
+yet isolated below the level of the router's negotiation.
+
+Trial global routes
+-------------------
+
+Each trial loaded this run's clock-tree database in a session of its own (2 to 4 threads, beside each other), ran the
+flow's pin access and ``global_route -congestion_iterations 30 -allow_congestion``, and then timed the level on the
+global route's estimate, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflowing edges at iterations 5, 10, 15, 20
+     - Outcome
+   * - adjustment 0.25 (the flow's)
+     - 1,890, 2, 7, 81
+     - repeats the flow's counts; stopped at iteration 20
+   * - adjustment 0.20
+     - 2,070, then none
+     - no overflow after 9 extra iterations, 423,184 um of wire (the flow's route: 440,234 um); hold -80.2 ps at
+       ``u_read_return.response_data[42]`` (behind a counter), the storage-word path from ``wdata_lo[8]`` -26.8 ps
+   * - adjustment 0.25, the 21 clock nets' non-default rules taken off
+     - 2,160, 186, 4
+     - stopped at iteration 15
+
+So the top's global route takes 0.20 in its own hook from commit 5d63084, with the placement's 0.25 left as it was, and
+the level restarts from its clock tree.
+
+Third start (commit 5d63084)
+----------------------------
+
+``make signoff NUM_CORES=14`` again in the same clone from 21:07 UTC; the slice's stages and the top's stages up to its
+clock tree were up to date, and the slice's two sign-off runs ran again beside the top's flow.
+
+The global route ended with no overflow after 9 extra iterations in 4.4 minutes (423,184 um), as in the trial. Its repair:
+
+.. code-block:: text
+
+   repair_design: 120 slew and 7 capacitance violations, 240 buffers, 37 resized
+   setup: 38 endpoints before; final WNS +30.7 ps (1 buffer removed, 4 inserted, 57 resized)
+   hold: 269 endpoints before, WNS -80.2 ps at u_read_return.response_data[42]/SI;
+         final WNS -24.2 ps (TNS -284.8 ps) after 81 hold buffers, RSZ-0066
+   route: worst slack after global route -60.5 ps (setup), -24.2 ps (hold)
+   [ERROR FLW-0941] route: slack below -30 ps, detailed routing not started
+
+A session on the stage's database (the same estimate) gives the setup miss at ``u_read_return.response_data[57]/D``,
+from ``u_read_return.select_slice[2]`` through the eight-way response mux: two of the stage's hold buffers
+(``hold11026``, ``hold10314``) sit on that path after the mux, between the AO221 that joins the slices' data and the
+register, where they delay the select path as well as the slices' data. The hold misses that remain are on the same
+registers (``response_data[51]``, ``[38]``, ``[50]``, ``[53]``, -24.2 to -22.2 ps), behind the slices' outputs, whose
+fast views now hold their early arrivals. The other core_clk endpoints keep +1.2 ps or more, hclk +31.1 ps or more.
+So with the channels' overflow gone, the top stops at the route gate on the response register, where hold and setup
+share the mux's last gates.
+
+Where this record ends
+----------------------
+
+This record was written at 21:45 UTC. The top did not reach detailed routing in this run, on the RTL of commit 6792a91.
 
 What was not run or not checked
 -------------------------------
