@@ -134,6 +134,11 @@ fast views now hold their early arrivals. The other core_clk endpoints keep +1.2
 So with the channels' overflow gone, the top stops at the route gate on the response register, where hold and setup
 share the mux's last gates.
 
+On that database the path's AO221 (``_26089_``) stands at (262.2, 173.1) um, in the channel beside slice 5's command
+pins, the hold buffer ``hold11026`` at (262.6, 229.0) um at the strip's edge, the OA21 after it at (262.2, 247.3) um in
+the strip and ``hold10314`` at (229.5, 247.3) um: the mux's first gate drives 22.7 fF across slice 4 (195 ps of slew at
+SS), and the hold buffers add their delay to that leg, which the select path shares.
+
 Where this record ends
 ----------------------
 
