@@ -139,7 +139,11 @@ export ECO_ROUTE_ATTEMPTS = 4
 export ECO_ROUTE_END_ITERATION = 12
 # Each route that stopped on a pin without access stopped at a flop's scan enable (records Top
 # closure 1 and Make signoff 5), so the scan enable nets are routed anew from the first attempt on.
-export ECO_STRIP_PINS = SE
+# The first route attempt of Make signoff 10 stopped in its third pass at the scan inputs of two
+# command-buffer flops (g_slice[1] word[67] and g_slice[0] word[8], DRT-1231), so the scan input nets
+# are routed anew too. Of the 5,720 scan inputs, 5,160 share their net with a functional input (the
+# previous flop's output), so those nets take new wires along their guides after the repair.
+export ECO_STRIP_PINS = SE SI
 
 # eco2
 # A second round of the same repair on the first round's routed copy would repair on the wires that the first round
