@@ -484,6 +484,92 @@ proc move_chain_end {port latencies mean reach} {
         $port [$best getName] $best_error [$last getName] $last_error]
 }
 
+# The first flop of each core_clk chain takes a scan input, so it is a port register too. On the top of
+# record Make signoff 10, built from commit 6792a91's RTL, chains 48 and 49 began on command registers of
+# slice 7 behind its command clock gate, and sign-off read the port registers' skew at 118.7 ps at SS
+# (g_slice[7].u_buffer.cmd_data[61] at 592 ps against their mean of 473 ps; at most 47.2 ps). Among the
+# first flops of the chain, the one whose latency is closest to the tree's mean is moved to the front.
+proc next_flop {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc move_chain_start {port latencies mean reach} {
+    set block [ord::get_db_block]
+    set start_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    # through the buffers that the placement's repair put after the port, if any
+    set first ""
+    for {set hops 0} {$first eq "" && $start_net ne "NULL" && $hops < 8} {incr hops} {
+        set loads [lmap iterm [$start_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set iterm [lindex $loads 0]
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
+            set first [$iterm getInst]
+        } elseif {[string match BUF* [$master getName]]} {
+            set start_net [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+            break
+        }
+    }
+    if {$first eq ""} {
+        utl::warn FLW 935 "clock: chain $port does not begin on a scan flop, left as it is"
+        return
+    }
+
+    # the head of the chain, first flop first; a candidate must have a flop after it
+    set head [list $first]
+    while {[llength $head] < $reach} {
+        set following [next_flop [lindex $head end]]
+        if {$following eq ""} {
+            break
+        }
+        lappend head $following
+    }
+
+    set best $first
+    set best_error 1e9
+    foreach flop $head {
+        set name [$flop getName]
+        if {[string match {*.stage1$_DFF*} $name] || ![dict exists $latencies $name] || [next_flop $flop] eq ""} {
+            continue
+        }
+        set error [worst_error [dict get $latencies $name] $mean]
+        if {$error < $best_error} {
+            set best $flop
+            set best_error $error
+        }
+    }
+    set first_error [expr {[dict exists $latencies [$first getName]] ? [worst_error [dict get $latencies [$first getName]] $mean] : 1e9}]
+    if {$best eq $first || $first_error - $best_error < 5.0} {
+        utl::report [format "clock: chain %d begins on %s, %.1f ps from the mean" $port [$first getName] $first_error]
+        return
+    }
+
+    # take the flop out of the chain and put it at the front
+    set into [[$best findITerm SI] getNet]
+    set out [[$best findITerm QN] getNet]
+    set next [next_flop $best]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $into
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $start_net
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect $out
+    utl::report [format "clock: chain %d now begins on %s, %.1f ps from the mean, in place of %s at %.1f ps" \
+        $port [$best getName] $best_error [$first getName] $first_error]
+}
+
 set latencies [register_latencies]
 set flops {}
 foreach name [dict keys $latencies] {
@@ -494,6 +580,7 @@ foreach name [dict keys $latencies] {
 set tree_mean [mean_latency $latencies $flops]
 foreach port {48 49 50 51} {
     move_chain_end $port $latencies $tree_mean 64
+    move_chain_start $port $latencies $tree_mean 64
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again

@@ -14,3 +14,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# The dont-touch flags that grt.tcl set on the response mux's nets after a join of slices served the
+# stage's hold repairs only, and are released here. Kept on, they also held the timing ECO's slew repair
+# off those nets: the top of record Make signoff 10 read 17 slew misses at SS in sign-off, the worst
+# on the joins' pins (_26135_/C at 418.9 ps against 320 ps).
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+utl::report "grt hold: dont-touch released on $released nets"
