@@ -6,12 +6,13 @@ It contains eight hardened slices (``rmt_slice``), which the chip never sees apa
 pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
 is a metal-only respin of A0 (see Revision A1).
 
-The figures below come from the build of record Make signoff 7 unless another run is named. The top of that build, and the
-top of record Make signoff 8, are built from the RTL before the fabric-reset change of commit 6792a91. A top from the current
-RTL is routed in detail in record Make signoff 10, and its timing ECO, sign-off and A1 had not ended when that record was
-written, so no figure here comes from it. Neither is signed off at the top: on Make signoff 8, hold (-7.7 ps at FF on 35 scan hops), setup
-(-5.1 ps at SS on one scan output) and the sign-off command's static drop miss their targets, and each miss is listed with its
-figure among the project's pending items. The timing of the SRAM paths rests on the fakeram typical-only views and is an estimate.
+The figures below come from the build of record Make signoff 7 unless another run is named. The top of that build is
+built from the RTL before the fabric-reset change of commit 6792a91; the top of record Make signoff 10 is built from the
+current RTL and laid out to GDS. Neither is signed off at the top. On Make signoff 10, setup is met (+6.65 ps at SS);
+hold (-9.0 ps at FF on 8 endpoints), slew (17 pins at SS, the worst 418.9 ps against 320 ps), the core_clk port
+registers' skew (118.7 ps at SS against 47.2 ps) and the sign-off command's static drop miss their targets, and each miss
+is listed with its figure among the project's pending items. The timing of the SRAM paths rests on the fakeram
+typical-only views and is an estimate.
 
 Views
 -----

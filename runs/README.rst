@@ -727,3 +727,14 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router (detailed route)
      - -
      - Make signoff 10: the top's global route repaired on the response mux's branches
+   * - Make signoff 10, top, third start
+     - top
+     - timing ECO again with the scan input nets routed anew (commit db8ce0a): route clean in seven passes, final stage
+       and GDS; sign-off SIGNOFF FAIL (25 passed; failed clocks, electrical, faults; open ir, slack)
+     - +6.65 (sign-off, SS)
+     - 0
+     - -9.0 (sign-off, FF, 8 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,581
+     - Make signoff 10: the top's global route repaired on the response mux's branches

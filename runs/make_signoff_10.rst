@@ -116,14 +116,108 @@ Reading
   hold buffers on the branches make up for it.
 - The stage's own hold repair stopping short, and the same repair mending every miss when run again, is not explained.
 
-Where this record ends
-----------------------
+Third start (commit db8ce0a)
+----------------------------
 
-This record was written at 03:45 UTC, while the timing ECO's route ran the first pass of its second attempt.
+The second start's timing ECO ended with the session, in the first pass of its second route attempt. Its first attempt
+had stopped in its third pass at the scan inputs of two command-buffer flops, and the next would route only the first
+of them anew. Commit db8ce0a routes the scan input nets anew from the first attempt on, as the scan enable nets were
+already: 5,160 of the 5,720 scan inputs share their net with the previous flop's functional output, so those nets took
+new wires after the repair. The start ran ``make signoff NUM_CORES=14`` in the same clone from 05:19 UTC; the stages up
+to the detailed route were current, and the timing ECO ran again from its start.
+
+.. code-block:: text
+
+   eco before: setup WNS -10.8 ps TNS -10.8 ps (slow), hold WNS -23.3 ps TNS -563.5 ps (fast)
+   eco before: 77 slew and load misses
+   eco round 1: 877 cells added, 40 resized, 0 removed
+   eco round 1: 1747 nets rerouted
+   eco round 1: 5523 nets on pins SE SI routed anew too
+   route, other wires kept: 11,294, 844, 578, 22, 2, 2 and 0 violations in seven passes; 100.0 minutes (12 threads)
+   eco round 1: route with the other wires kept clean
+   eco after round 1: setup WNS 3.5 ps TNS 0.0 ps (slow), hold WNS -9.0 ps TNS -23.1 ps (fast)
+   eco after round 1: 17 slew and load misses
+   signoff: riverine_rmt eco2: no round 2 at this level
+
+The top's flow step took 116.6 minutes (timing ECO, final stage and GDS).
+
+The top's sign-off run
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF FAIL riverine_rmt (not signed off): 25 passed; failed: clocks, electrical, faults; open: ir, slack;
+                not applicable: frozen, antenna, rebuilt, record
+   FAIL  electrical  slew/func/SS: 17 pins over; worst _26135_/C 0.4189 ns (at most 0.32), _26094_/C 0.4026 ns
+                     (TT 5 pins, FF 4 pins; the same in shift)
+   OPEN  slack       hold/func/FF: -0.008991 ns, u_reset_ctrl.g_slice_reset[6].rst_n_q/QN to
+                     g_slice[6].u_buffer.cmd_target[0]/SI; 8 of 13873 endpoints miss, by 0.02313 ns in all (shift alike)
+   OPEN  ir          drop/VDD: 2.8593 % (at most 2), drop/VSS: 2.6869 %
+   FAIL  clocks      port_skew/func/SS/core_clk: 0.11872 ns (at most 0.04715), g_slice[7].u_buffer.cmd_data[61]/CLK
+                     at 0.592, mean 0.4733; 3 of 8 port registers over (TT 103.5 ps, FF 96.7 ps)
+   ERROR faults      fabric_reset_raw_push: the patch must say in its first lines that it is a deliberate test bug
+   PASS  mutants     2 of 2 items (survivors 19 and 29: the masked entries' override reset branch, as in record
+                     Bench, coverage and mutants)
+   figures: setup_slack_ns=0.00665 hold_slack_ns=-0.008991 power_mw=289.88 synth_cells=19768
+
+Setup is met at every corner and mode (+6.65 ps). Bench, coverage, equivalence, RTL comparison, gate-level simulation,
+crossings, LVS, DRC and the lock check pass.
+
+Reading of the sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Slew: the worst pins (``_26135_``, ``_26094_``, ``_26115_``, ``_26110_``, ``_26089_`` and others) are the response
+  mux's cells after a join of slices. The dont-touch flags that the global route set on those 480 nets stay in the
+  database, so neither the route's repair nor the timing ECO's could buffer them.
+- Port skew: the core_clk port registers are the first and last flops of chains 48 to 51. The clock tree stage chose
+  each chain's last flop near the tree's mean (``clock.tcl``), not its first. Chains 48 and 49 began on slice 7's
+  command registers (``cmd_data[14]`` and ``cmd_data[61]``) behind its command clock gate, 59.6 and 72.1 ps from the
+  mean on the tree's estimate, and the repairs put 12 and 15 hold buffers between ``scan_in[48]`` and
+  ``scan_in[49]`` and those flops.
+- Hold: the eight misses are a reset register's output into a scan input, read-pointer paths into slice 7's command
+  register (whose clock reaches it at 442.6 ps at FF through ``max_length8429`` and ``max_length8428``, against
+  284.3 ps at the launching register), and three scan hops between command-buffer words. The round repaired hold to
+  +5 ps on the extracted wires before its route laid the scan input nets again.
+- Faults: the bad-input patch of ``make fabric-reset`` had no line naming it a deliberate test bug; commit 26c4132
+  adds it, and ``make fabric-reset-fails`` still fails on the patched RTL.
+- IR: the 'tool:' row was tried again: the command's figures are VDD 2.8593% and VSS 2.6869%, as before.
+
+A second ECO round, tried in scratch sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of this start's first-round database, with the stage's own commands in sessions of 2 or 4 threads:
+
+- the repair stopped at EST-0104 (inconsistent parasitics state) at its first step, as in records Make signoff 7
+  and 8; the detailed route's own database (``route.odb``) repaired with the same commands;
+- a global route in the session routed no net (``Routed nets: 0``) on either database;
+- with the fillers removed before the parasitics estimate, EST-0104 did not come; the slew repair then stopped at
+  RSZ-0074 (``net _05394_``: the stored route reaches 1 of its 2 pins), and the hold repair alone ran and left hold at
+  +5.1 ps (26 buffers, on that session's estimate);
+- with every net's guide replaced by a fresh global route of the copy without its wires (``read_guides``), the slew
+  repair stopped at RSZ-0074 again (``net7026``, 1 of 5 pins).
+
+No second round is in the flow; what stops its repair is not found beyond this.
+
+After the run
+~~~~~~~~~~~~~
+
+Commit 410f328 makes two changes to the top's flow from this reading, neither laid out yet:
+
+- the clock tree stage also moves each core_clk chain's first flop to one near the tree's mean (a scratch clock tree
+  stage on this record's placement: chain 48 now begins 19.1 ps from the mean in place of 59.6 ps, chain 49 9.8 ps in
+  place of 72.1 ps); chains 50 and 51 begin behind buffers that the placement's repair put after their ports, which
+  that trial's version did not follow (FLW-0935, chain left as it is); the committed version follows them, which a
+  session on the placed database showed (it found both chains' first flops and moved a flop to the front of chain 50
+  in the right order on made-up latencies), not a clock tree stage;
+- the global route releases the response mux's dont-touch flags at the end of the stage, after its hold repairs.
 
 What was not run or not checked
 -------------------------------
 
-- The top's timing ECO had not ended; the top's final stage, sign-off run, own scripts and A1 on the new RTL had not run.
-- The two starts began from the top's global route, with the stages before it from record Make signoff 9; no start ran
-  from an empty build folder.
+- The top's revision A1 on this start's database, its sign-off and the own scripts after the flat timing were running
+  when this was written (09:15 UTC).
+- The stages up to the top's detailed route came from the second start and, before the global route, from record Make
+  signoff 9; no start ran from an empty build folder.
+- The clock tree and global route changes of commit 410f328 are not laid out; only the clock tree stage ran, in a
+  scratch session, with the version before the chain start followed buffers after a port.
+- No timed gate-level simulation of an asynchronous ``ahb_hresetn`` fall was run; the structural check stands.
