@@ -2,9 +2,10 @@ Make signoff 10: the top's global route repaired on the response mux's branches
 ================================================================================
 
 Runs: ``make signoff NUM_CORES=14`` in the clone of record Make signoff 9, whose stages up to the top's clock tree were
-current for the RTL of commit 6792a91 (the fabric-reset repair). Two starts, both from the top's global route: the
-first at commit 2501b1c from 22:37 UTC, the second at commit 92594c7 from 23:21 UTC. The slice's stages were up to date
-in both, and the slice's two sign-off runs ran again beside the top's flow in each start. The clone sees the locked
+current for the RTL of commit 6792a91 (the fabric-reset repair). Three starts: from the top's global route at commit
+2501b1c from 22:37 UTC and at commit 92594c7 from 23:21 UTC (24 December), and from the top's timing ECO at commit
+db8ce0a from 05:19 UTC (25 December). The slice's stages were up to date in all three, and the slice's two sign-off
+runs ran again beside the top's flow in each start. The clone sees the locked
 limits through a link beside it, so the lock check ran.
 
 What changed before it
