@@ -161,6 +161,11 @@ The top's sign-off run
                      Bench, coverage and mutants)
    figures: setup_slack_ns=0.00665 hold_slack_ns=-0.008991 power_mw=289.88 synth_cells=19768
 
+The own flat timing (``make flat-timing``) fails on hold at FF in func at -9.0 ps (TNS -32.9 ps), as the top's own run
+reads; setup passes in both modes (+6.6 ps) and shift passes hold (+1.1 ps). The own flat drop (``make flat-ir``) passes:
+VDD 1.562% in the slices' cells and 0.702% in the top's, VSS 0.997% and 0.731%, at 289.9 mW, with all 1,344 feed points of
+each rail fed. ``make checks``, ``check-floorplan``, ``xprop``, ``fabric-reset`` and their failing cases pass.
+
 Setup is met at every corner and mode (+6.65 ps). Bench, coverage, equivalence, RTL comparison, gate-level simulation,
 crossings, LVS, DRC and the lock check pass.
 
