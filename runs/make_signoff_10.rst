@@ -164,7 +164,9 @@ The top's sign-off run
 The own flat timing (``make flat-timing``) fails on hold at FF in func at -9.0 ps (TNS -32.9 ps), as the top's own run
 reads; setup passes in both modes (+6.6 ps) and shift passes hold (+1.1 ps). The own flat drop (``make flat-ir``) passes:
 VDD 1.562% in the slices' cells and 0.702% in the top's, VSS 0.997% and 0.731%, at 289.9 mW, with all 1,344 feed points of
-each rail fed. ``make checks``, ``check-floorplan``, ``xprop``, ``fabric-reset`` and their failing cases pass.
+each rail fed. ``make checks``, ``check-floorplan``, ``xprop``, ``fabric-reset`` and their failing cases pass. ``make cell-breakdown``
+passes: 30,257 placed cells (4,580.7 um2), 3,369 of them hold buffers (1,228 on core_clk register inputs, 442 on
+core_clk scan inputs only, 1,064 on hclk scan inputs only, 572 on slice inputs), 1,146 clock tree cells, 1,370 spares.
 
 Setup is met at every corner and mode (+6.65 ps). Bench, coverage, equivalence, RTL comparison, gate-level simulation,
 crossings, LVS, DRC and the lock check pass.
