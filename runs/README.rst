@@ -738,3 +738,14 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router; DRC check passes
      - 4,581
      - Make signoff 10: the top's global route repaired on the response mux's branches
+   * - Make signoff 11, top
+     - top
+     - clock tree with each chain's first flop chosen near the mean (commit 410f328); the global route's setup repair
+       stopped on ODB-0372 (a pin of a dont-touch response mux net)
+     - -302.7 (global route, before setup repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Make signoff 11: the top's clock tree with chosen chain starts, stopped at global route
