@@ -738,6 +738,17 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router; DRC check passes
      - 4,581
      - Make signoff 10: the top's global route repaired on the response mux's branches
+   * - Make signoff 10, top A1
+     - top
+     - revision A1 on the third start's database, the whole level routed again; sign-off SIGNOFF FAIL (27 passed;
+       failed clocks; open ir, slack, electrical)
+     - -25.4 (sign-off, SS, change 2's status read)
+     - -
+     - -7.5 (sign-off, FF, 6 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,581
+     - Make signoff 10: the top's global route repaired on the response mux's branches
    * - Make signoff 11, top
      - top
      - clock tree with each chain's first flop chosen near the mean (commit 410f328); the global route's setup repair

@@ -190,6 +190,32 @@ Reading of the sign-off run
   adds it, and ``make fabric-reset-fails`` still fails on the patched RTL.
 - IR: the 'tool:' row was tried again: the command's figures are VDD 2.8593% and VSS 2.6869%, as before.
 
+The top's revision A1
+~~~~~~~~~~~~~~~~~~~~~
+
+Built on this start's database beside the top's sign-off run (6 threads, 157 minutes): change 2 on 18 spare gates
+(1 AOI22, 5 INV, 5 NAND2, 6 NOR2, 1 OAI22) and 1 spare flop, and the whole level routed again (99, 42 and 0 violations
+in three passes).
+
+.. code-block:: text
+
+   SIGNOFF FAIL riverine_rmt_a1 (not signed off): 27 passed; failed: clocks; open: ir, slack, electrical;
+                not applicable: antenna, rebuilt, record
+   FAIL  clocks      port_skew/func/SS/core_clk: 0.11807 ns (at most 0.04715), as A0
+   OPEN  slack       setup/func/SS: -0.025381 ns, ahb_haddr[9] to u_ahb.ahb_hrdata[17]/D, 1 of 13936 endpoints;
+                     hold/func/FF: -0.007484 ns, 6 of 13874 endpoints (shift alike)
+   OPEN  electrical  slew/func/SS: 18 pins over; worst _26135_/C 0.4189 ns
+   OPEN  ir          drop/VDD: 2.8593 %, drop/VSS: 2.687 %
+   A1 SPARES PASS riverine_rmt: 18 spare gates, under 30
+   LAYERS PASS riverine_rmt: 18 base layers identical
+   changed shapes: M1 244, M2 5570, M3 6834, M4 2346, M5 809, M6 504, M7 25; V1 841, V2 3353, V3 1378, V4 242,
+                   V5 321, V6 17
+
+The frozen check (A0 as the start), bench, equivalence, RTL comparison, LVS, DRC and the faults pass. The hand-off
+views of A0 were written (``make handoff-A0``). Layout pictures: ``make_signoff_10_top.png`` (A0,
+``make picture-riverine_rmt``) and ``make_signoff_10_top_a1.png`` (A1, ``make picture-a1-riverine_rmt``) beside this
+record.
+
 A second ECO round, tried in scratch sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -222,8 +248,6 @@ Commit 410f328 makes two changes to the top's flow from this reading, neither la
 What was not run or not checked
 -------------------------------
 
-- The top's revision A1 on this start's database, its sign-off and the own scripts after the flat timing were running
-  when this was written (09:15 UTC).
 - The stages up to the top's detailed route came from the second start and, before the global route, from record Make
   signoff 9; no start ran from an empty build folder.
 - The clock tree and global route changes of commit 410f328 are not laid out; only the clock tree stage ran, in a

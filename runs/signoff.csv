@@ -2,35 +2,35 @@ name,figure,value
 riverine_rmt,bench_headers_per_cycle,7.5
 riverine_rmt,bench_latency_cycles,7
 riverine_rmt,bench_latency_spread_cycles,0
-riverine_rmt,cell_area_um2,4455.21
+riverine_rmt,cell_area_um2,4580.7
 riverine_rmt,core_area_um2,144099
 riverine_rmt,die_area_um2,144944
 riverine_rmt,excepted_endpoints,3016
 riverine_rmt,exceptions,14
-riverine_rmt,hold_slack_ns,-0.007805
+riverine_rmt,hold_slack_ns,-0.008991
 riverine_rmt,max_delays_ns,0.943
 riverine_rmt,period_ns,0.943
-riverine_rmt,power_mw,290.063
-riverine_rmt,setup_slack_ns,-0.000768
-riverine_rmt,synth_cells,19518
-riverine_rmt,timed_endpoints,31570
-riverine_rmt,wire_length_um,364100
+riverine_rmt,power_mw,289.877
+riverine_rmt,setup_slack_ns,0.00665
+riverine_rmt,synth_cells,19768
+riverine_rmt,timed_endpoints,31780
+riverine_rmt,wire_length_um,369962
 riverine_rmt_a1,bench_headers_per_cycle,7.5
 riverine_rmt_a1,bench_latency_cycles,7
 riverine_rmt_a1,bench_latency_spread_cycles,0
-riverine_rmt_a1,cell_area_um2,4455.21
+riverine_rmt_a1,cell_area_um2,4580.7
 riverine_rmt_a1,core_area_um2,144099
 riverine_rmt_a1,die_area_um2,144944
 riverine_rmt_a1,excepted_endpoints,3020
 riverine_rmt_a1,exceptions,14
-riverine_rmt_a1,hold_slack_ns,-0.007805
+riverine_rmt_a1,hold_slack_ns,-0.007484
 riverine_rmt_a1,max_delays_ns,0.943
 riverine_rmt_a1,period_ns,0.943
-riverine_rmt_a1,power_mw,290.065
-riverine_rmt_a1,setup_slack_ns,-0.071551
-riverine_rmt_a1,synth_cells,19767
-riverine_rmt_a1,timed_endpoints,31572
-riverine_rmt_a1,wire_length_um,364360
+riverine_rmt_a1,power_mw,289.882
+riverine_rmt_a1,setup_slack_ns,-0.025381
+riverine_rmt_a1,synth_cells,19607
+riverine_rmt_a1,timed_endpoints,31782
+riverine_rmt_a1,wire_length_um,370182
 rmt_slice,bench_headers_per_cycle,7.5
 rmt_slice,bench_latency_cycles,7
 rmt_slice,bench_latency_spread_cycles,0
@@ -41,7 +41,7 @@ rmt_slice,excepted_endpoints,0
 rmt_slice,exceptions,2
 rmt_slice,hold_slack_ns,0.008411
 rmt_slice,period_ns,0.943
-rmt_slice,power_mw,34.8104
+rmt_slice,power_mw,34.7512
 rmt_slice,setup_slack_ns,0.033627
 rmt_slice,synth_cells,15179
 rmt_slice,timed_endpoints,18638
@@ -56,7 +56,7 @@ rmt_slice_a1,excepted_endpoints,0
 rmt_slice_a1,exceptions,2
 rmt_slice_a1,hold_slack_ns,0.008193
 rmt_slice_a1,period_ns,0.943
-rmt_slice_a1,power_mw,34.8108
+rmt_slice_a1,power_mw,34.7518
 rmt_slice_a1,setup_slack_ns,0.033546
 rmt_slice_a1,synth_cells,14888
 rmt_slice_a1,timed_endpoints,18638
