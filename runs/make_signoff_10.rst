@@ -212,7 +212,8 @@ in three passes).
                    V5 321, V6 17
 
 The frozen check (A0 as the start), bench, equivalence, RTL comparison, LVS, DRC and the faults pass. The hand-off
-views of A0 were written (``make handoff-A0``). Layout pictures: ``make_signoff_10_top.png`` (A0,
+views of A0 and A1 were written (``make handoff-A0``, ``handoff-A1``), and ``make a1-bench-fails`` failed as it must.
+The third start ended at 10:46 UTC after 326 minutes: ``signoff: failed: riverine_rmt flat-timing riverine_rmt_a1``. Layout pictures: ``make_signoff_10_top.png`` (A0,
 ``make picture-riverine_rmt``) and ``make_signoff_10_top_a1.png`` (A1, ``make picture-a1-riverine_rmt``) beside this
 record.
 
