@@ -36,7 +36,9 @@ The global route
 The hook kept the 480 nets of the response mux after a join of slices from buffering, as before. The global route
 ended with no overflow (423,177 um). The stage's repair then read 103 endpoints with setup violations after its slew
 repair, the worst -302.7 ps at ``u_read_return.response_data[42]``, where the second start of record Make signoff 10
-read 38 endpoints before its setup repair. After 94 iterations of that repair (setup -22.6 ps at
+read 38 endpoints, the worst -177.9 ps at ``response_data[53]``, before the same repair took it to +31.1 ps. The two
+clock tree stages read alike in their logs (124 setup and 1,102 hold endpoints before repair; 1,496 hold buffers here
+against 1,506). After 94 iterations of that repair (setup -22.6 ps at
 ``g_slice[4].u_buffer.u_command_gate.u_icg_clone2/ENA``) the stage stopped:
 
 .. code-block:: text
