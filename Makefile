@@ -40,7 +40,6 @@ $(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-eco2: build/$(level)/eco2.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
 
 # The inputs of each stage are hashed into its key when make starts. A key changes only with the
@@ -67,12 +66,11 @@ inputs_grt = build/$(1)/cts.key flow/$(1)/config.mk:routing $(wildcard flow/$(1)
 	flow/$(1)/grt_hold.tcl)
 inputs_route = build/$(1)/grt.key
 inputs_eco = build/$(1)/route.key flow/$(1)/config.mk:eco flow/common/eco.tcl flow/common/eco_route.tcl $(wildcard flow/$(1)/sram_clock.tcl)
-inputs_eco2 = build/$(1)/eco.key flow/$(1)/config.mk:eco2 $(wildcard flow/$(1)/eco2.tcl)
-inputs_final = build/$(1)/eco2.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
+inputs_final = build/$(1)/eco.key flow/$(1)/config.mk:final $(wildcard flow/$(1)/final.tcl) flow/common/names.tcl
 # The slice's views are written later in the same make, so the top keys on what they are made from: those of the
 # routed slice from the top's database on. The top's netlist alone is synthesized against the placed slice's views.
 inputs_final_views = $(if $(filter riverine_rmt,$(1)),build/rmt_slice/final.key scripts/flow/write_views.tcl)
-STAGES = netlist synth floorplan globalplace place cts grt route eco eco2 final
+STAGES = netlist synth floorplan globalplace place cts grt route eco final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(if $(shell $(stamp) build/$(level)/$(stage).key $(call inputs_$(stage),$(level)) || echo failed),\
 		$(error cannot hash the inputs of $(level) $(stage)))))
@@ -150,35 +148,9 @@ build/%/eco.odb: build/%/eco.key build/%/route.odb
 	$(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call stage_out,$*,5_eco,eco)
 
-# A second round of the timing ECO on the first round's routed database, for a level whose config.mk sets
-# ECO2_HOLD_MARGIN: the round repairs hold on the wires that the first round's route laid, with that margin,
-# by the level's own script (flow/LEVEL/eco2.tcl) where it has one, else by the first round's with no nets
-# routed anew by pin. Any other level's database passes through unchanged. Where the round stops, the level
-# goes on from the first round's database; the stage then says so in its log and in build/LEVEL/eco2.status,
-# which the run's record reads.
-eco2_hold_margin = $(shell sed -n 's/^export ECO2_HOLD_MARGIN *= *//p' flow/$(1)/config.mk)
-build/%/eco2.odb: build/%/eco2.key build/%/eco.odb
-	rm -f build/$*/eco2.status
-	margin='$(call eco2_hold_margin,$*)'; \
-	if [ -z "$$margin" ]; then \
-		cp build/$*/eco.odb $@ && cp build/$*/eco.sdc build/$*/eco2.sdc && \
-		echo "no round 2 at this level" > build/$*/eco2.status; \
-	else \
-		$(call stage_in,$*,eco,5_route) && rm -f $(call results,$*)/5_eco.odb $(call results,$*)/5_eco.sdc && \
-		if $(call orfs,$*,final) run RUN_SCRIPT=$(CURDIR)/$(or $(wildcard flow/$*/eco2.tcl),flow/common/eco.tcl) \
-				RUN_LOG_NAME_STEM=5_5_eco2 ECO_ROUND=2 \
-				ECO_HOLD_MARGIN=$$margin ECO_STRIP_PINS=; then \
-			$(call stage_out,$*,5_eco,eco2) && echo "round 2 ran" > build/$*/eco2.status; \
-		else \
-			echo "eco2: WARNING round 2 stopped; the level goes on from the first round's database"; \
-			echo "round 2 stopped; the first round's database carried (log 5_5_eco2)" > build/$*/eco2.status; \
-			cp build/$*/eco.odb $@ && cp build/$*/eco.sdc build/$*/eco2.sdc; \
-		fi; \
-	fi
-
 # metal fill, extraction, final reports and GDS
-build/%/final.odb: build/%/final.key build/%/eco2.odb
-	$(call stage_in,$*,eco2,5_route)
+build/%/final.odb: build/%/final.key build/%/eco.odb
+	$(call stage_in,$*,eco,5_route)
 	$(call orfs,$*,final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for file in gds v spef; do cp $(call results,$*)/6_final.$$file build/$*/final.$$file || exit 1; done
 	$(call stage_out,$*,6_final,final)

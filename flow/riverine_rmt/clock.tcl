@@ -408,11 +408,18 @@ foreach slice $slices {
         [llength [lindex [dict get $partners $name] 0]] [lindex [dict get $partners $name] 1]]
 }
 
-# The last flop of each core_clk chain drives a scan output, so it is a port register, and its
-# leaf decides the skew at the port registers. Stitching ends each chain by location alone, and the
-# top's first sign-offs found that end 66 ps later than the port registers' mean, on a counter's
-# leaf. Among the last flops of the chain, the one whose latency is closest to the tree's mean is
-# moved to the end.
+# The first and the last flop of each core_clk chain take a scan input or drive a scan output, so they
+# are port registers, and their leaves decide the skew at the port registers. Stitching puts the chain's
+# ends by location alone: the top's first sign-offs found an end 66 ps later than the port registers'
+# mean, on a counter's leaf. Choosing the ends by latency alone among the chain's first and last 64 flops
+# then put them behind command clock gates, whose arrival this stage's estimate does not foretell: the
+# gates hang on the gate tree, whose wire repair gives slices 6 and 7's gates long-wire buffers, and on
+# the routed top of record Make signoff 12 the port registers' skew read 49.5 ps at SS
+# (g_slice[6].u_buffer.cmd_data[45], end of chain 48) and 48.0 ps at FF (g_slice[7].u_buffer.cmd_index[7],
+# start of chain 48), at most 47.2 ps. So each end is a flop on a leaf of the register tree, with no clock
+# gate ahead of it: of those among the chain's first or last flops, the one whose latency is closest to the
+# tree's mean. The search widens from 64 flops until it finds one; where the flops no longer follow each other
+# directly (a buffer between them) before it does, the end is left as it is and the log warns (FLW 936, 937).
 proc chain_flop {iterm} {
     if {$iterm eq "NULL" || $iterm eq ""} {
         return ""
@@ -422,6 +429,22 @@ proc chain_flop {iterm} {
         return ""
     }
     return $inst
+}
+
+# whether a flop's clock comes through a clock gate (its clock net is driven by one)
+proc gated {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# whether a flop may end a chain: no synchronizer's first stage, a latency known, no gate ahead of it
+proc end_candidate {flop latencies} {
+    set name [$flop getName]
+    return [expr {![string match {*.stage1$_DFF*} $name] && [dict exists $latencies $name] && ![gated $flop]}]
 }
 
 proc move_chain_end {port latencies mean reach} {
@@ -436,31 +459,38 @@ proc move_chain_end {port latencies mean reach} {
         return
     }
 
-    # the tail of the chain, last flop first, as far as flops follow each other directly
+    # the tail of the chain, last flop first, as far as flops follow each other directly, widened until
+    # it holds a candidate
     set tail [list $last]
-    while {[llength $tail] < $reach} {
+    set best ""
+    set best_error 1e9
+    set checked 0
+    while {1} {
+        foreach flop [lrange $tail $checked end] {
+            if {[end_candidate $flop $latencies]} {
+                set error [worst_error [dict get $latencies [$flop getName]] $mean]
+                if {$error < $best_error} {
+                    set best $flop
+                    set best_error $error
+                }
+            }
+        }
+        set checked [llength $tail]
+        if {$best ne "" && [llength $tail] >= $reach} {
+            break
+        }
         set previous [chain_flop [[[[lindex $tail end] findITerm SI] getNet] getFirstOutput]]
         if {$previous eq ""} {
             break
         }
         lappend tail $previous
     }
-
-    set best $last
-    set best_error 1e9
-    foreach flop $tail {
-        set name [$flop getName]
-        if {[string match {*.stage1$_DFF*} $name] || ![dict exists $latencies $name]} {
-            continue
-        }
-        set error [worst_error [dict get $latencies $name] $mean]
-        if {$error < $best_error} {
-            set best $flop
-            set best_error $error
-        }
+    if {$best eq ""} {
+        utl::warn FLW 936 "clock: chain $port: no flop on the register tree follows directly before its end, left as it is"
+        return
     }
     set last_error [expr {[dict exists $latencies [$last getName]] ? [worst_error [dict get $latencies [$last getName]] $mean] : 1e9}]
-    if {$best eq $last || $last_error - $best_error < 5.0} {
+    if {$best eq $last || ([end_candidate $last $latencies] && $last_error - $best_error < 5.0)} {
         utl::report [format "clock: chain %d ends on %s, %.1f ps from the mean" $port [$last getName] $last_error]
         return
     }
@@ -484,11 +514,6 @@ proc move_chain_end {port latencies mean reach} {
         $port [$best getName] $best_error [$last getName] $last_error]
 }
 
-# The first flop of each core_clk chain takes a scan input, so it is a port register too. On the top of
-# record Make signoff 10, built from commit 6792a91's RTL, chains 48 and 49 began on command registers of
-# slice 7 behind its command clock gate, and sign-off read the port registers' skew at 118.7 ps at SS
-# (g_slice[7].u_buffer.cmd_data[61] at 592 ps against their mean of 473 ps; at most 47.2 ps). Among the
-# first flops of the chain, the one whose latency is closest to the tree's mean is moved to the front.
 proc next_flop {flop} {
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -527,31 +552,38 @@ proc move_chain_start {port latencies mean reach} {
         return
     }
 
-    # the head of the chain, first flop first; a candidate must have a flop after it
+    # the head of the chain, first flop first, widened until it holds a candidate; a candidate must have a
+    # flop after it
     set head [list $first]
-    while {[llength $head] < $reach} {
+    set best ""
+    set best_error 1e9
+    set checked 0
+    while {1} {
+        foreach flop [lrange $head $checked end] {
+            if {[end_candidate $flop $latencies] && [next_flop $flop] ne ""} {
+                set error [worst_error [dict get $latencies [$flop getName]] $mean]
+                if {$error < $best_error} {
+                    set best $flop
+                    set best_error $error
+                }
+            }
+        }
+        set checked [llength $head]
+        if {$best ne "" && [llength $head] >= $reach} {
+            break
+        }
         set following [next_flop [lindex $head end]]
         if {$following eq ""} {
             break
         }
         lappend head $following
     }
-
-    set best $first
-    set best_error 1e9
-    foreach flop $head {
-        set name [$flop getName]
-        if {[string match {*.stage1$_DFF*} $name] || ![dict exists $latencies $name] || [next_flop $flop] eq ""} {
-            continue
-        }
-        set error [worst_error [dict get $latencies $name] $mean]
-        if {$error < $best_error} {
-            set best $flop
-            set best_error $error
-        }
+    if {$best eq ""} {
+        utl::warn FLW 937 "clock: chain $port: no flop on the register tree follows directly after its start, left as it is"
+        return
     }
     set first_error [expr {[dict exists $latencies [$first getName]] ? [worst_error [dict get $latencies [$first getName]] $mean] : 1e9}]
-    if {$best eq $first || $first_error - $best_error < 5.0} {
+    if {$best eq $first || ([end_candidate $first $latencies] && [next_flop $first] ne "" && $first_error - $best_error < 5.0)} {
         utl::report [format "clock: chain %d begins on %s, %.1f ps from the mean" $port [$first getName] $first_error]
         return
     }

@@ -116,8 +116,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # record Make signoff 5 a scan hop repaired to +6.0 ps read -7.8 ps at sign-off once its wire had been
 # laid again shorter (12.8 fF of load down to 7.7 fF). A margin of 15 ps against that added about
 # 2,950 cells in record Make signoff 6, whose route then stalled at 136 to 160 violations. So the first
-# round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean); a second round (stage eco2)
-# that would repair what remains on the wires that the first round's route laid is off (see eco2 below).
+# round repairs hold to 5 ps, as in Make signoff 5 (about 650 cells, routed clean). The level has one round:
+# a second one on the round's routed copy (flow/riverine_rmt/eco2.tcl) is not in the build.
 export ECO_HOLD_MARGIN = 5
 # The port budgets' reference registers are those of the placed tree, which sign-off chooses again on
 # the extracted one: the same top read setup -28.5 ps at ahb_hrdata[9] here and -0.8 ps at sign-off.
@@ -144,20 +144,6 @@ export ECO_ROUTE_END_ITERATION = 12
 # are routed anew too. Of the 5,720 scan inputs, 5,160 share their net with a functional input (the
 # previous flop's output), so those nets take new wires along their guides after the repair.
 export ECO_STRIP_PINS = SE SI
-
-# eco2
-# A second round on the first round's routed copy (flow/riverine_rmt/eco2.tcl): hold only, on that copy's
-# extraction, by delay buffers in front of each endpoint under the margin, with the rest of the wires kept.
-# The first round's repair commands stop on that copy at their first change (EST-0104, and RSZ-0074 with
-# the fillers removed first; records Make signoff 7, 8 and 10), so the round uses insert_buffer alone. On the
-# first round's copy of record Make signoff 10 (hold -9.0 ps at FF on 8 endpoints, 40 under 5 ps) it put
-# 41 buffers in a session of its own.
-export ECO2_HOLD_MARGIN = 5
-export ECO2_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-export ECO2_BUFFERS_PER_PIN = 3
-# setup slack that a pin keeps: a buffer is put only where the pin's setup slack less twice its hold deficit
-# stays at this or more
-export ECO2_SETUP_FLOOR = 5
 
 # final
 export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/names.tcl

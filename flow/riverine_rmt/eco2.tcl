@@ -1,14 +1,19 @@
-# Second round of the top's timing ECO (stage eco2): hold only, on the wires that the first round's route
-# laid, by delay buffers put in front of the pins that still miss.
+# A second round of the top's timing ECO: hold only, on the wires that the first round's route laid, by delay
+# buffers put in front of the pins that still miss.
+#
+# Not in the build. No make target runs this script and no layout of record uses it; it stays in the tree as
+# the round that commit 9729fad (with f0741eb) ran as stage eco2, between the first round and the final
+# stage, with ECO_HOLD_MARGIN=5, ECO2_HOLD_BUFFER=BUFx2_ASAP7_75t_R, ECO2_BUFFERS_PER_PIN=3 and
+# ECO2_SETUP_FLOOR=5 from that commit's flow/riverine_rmt/config.mk. Its detailed route repeats the router's
+# whole first pass on the top (about 100 minutes on 12 threads), and no run finished it.
 #
 # The first round repairs hold to ECO_HOLD_MARGIN on the extraction of the routed level, and its route then
-# lays some nets again: the top of record Make signoff 10 read hold -9.0 ps at FF on 8 endpoints in sign-off
-# after the round. The same repair on the round's routed copy stops at its first change (EST-0104, and
-# RSZ-0074 with the fillers removed first, records Make signoff 7, 8 and 10), so this round uses no repair
-# command and no parasitics estimate: it reads the copy's extraction, and for each endpoint under the margin
-# at either corner puts buffers (ECO2_HOLD_BUFFER) in front of the endpoint's pin, one at a time, until the
-# pin's hold slack reaches the margin, while its setup slack stays at ECO2_SETUP_FLOOR or more. The new
-# cells are legalised with every other cell locked, their nets routed, and the rest of the wires kept.
+# lays some nets again. The same repair on the round's routed copy stops at its first change (EST-0104, and
+# RSZ-0074 with the fillers removed first), so this round uses no repair command and no parasitics estimate:
+# it reads the copy's extraction, and for each endpoint under the margin at either corner puts buffers
+# (ECO2_HOLD_BUFFER) in front of the endpoint's pin, one at a time, until the pin's hold slack reaches the
+# margin, while its setup slack stays at ECO2_SETUP_FLOOR or more. The new cells are legalised with every
+# other cell locked, their nets routed, and the rest of the wires kept.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -158,8 +163,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
 
 # The detailed route of the new nets, with every other wire kept, in the first round's route session
 # (eco_route.tcl): nets named in violations are routed anew in the next attempt. The route arguments and
-# the attempts repeat those of the first round (eco.tcl), which is left as it is: it is an input of both
-# levels' ECO stages, and a change there would lay out both levels again.
+# the attempts repeat those of the first round (eco.tcl).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco2_drc.rpt -output_maze $::env(RESULTS_DIR)/eco2_maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

@@ -61,8 +61,6 @@ if [ -n "$slice_pid" ]; then
         grep -q "^signoff: PASS $name " build/signoff_all/rmt_slice.step || failed="$failed $name"
     done
 fi
-# whether the top's second ECO round ran or stopped (the level then carries the first round's database)
-[ -f build/riverine_rmt/eco2.status ] && echo "signoff: riverine_rmt eco2: $(cat build/riverine_rmt/eco2.status)"
 if [[ $failed == *rmt_slice-flow* || $failed == *riverine_rmt-flow* ]]; then
     echo "signoff: failed:$failed after $(((SECONDS - start) / 60)) min"
     exit 1
