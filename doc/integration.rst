@@ -6,13 +6,14 @@ It contains eight hardened slices (``rmt_slice``), which the chip never sees apa
 pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
 is a metal-only respin of A0 (see Revision A1).
 
-The figures below come from the build of record Make signoff 7 unless another run is named. The top of that build is
-built from the RTL before the fabric-reset change of commit 6792a91; the top of record Make signoff 10 is built from the
-current RTL and laid out to GDS. Neither is signed off at the top. On Make signoff 10, setup is met (+6.65 ps at SS);
-hold (-9.0 ps at FF on 8 endpoints), slew (17 pins at SS, the worst 418.9 ps against 320 ps), the core_clk port
-registers' skew (118.7 ps at SS against 47.2 ps) and the sign-off command's static drop miss their targets, and each miss
-is listed with its figure among the project's pending items. The timing of the SRAM paths rests on the fakeram
-typical-only views and is an estimate.
+Neither revision of the top is signed off. The last A0 layout of the top that reached GDS is that of record Make signoff 12,
+built from the current RTL (with the fabric-reset change of commit 6792a91): setup is met at every corner; hold (-4.5 ps at
+FF on 5 endpoints), the ``core_clk`` port registers' skew (49.5 ps at SS against 47.2 ps) and the sign-off command's static
+drop miss their targets, and each miss is listed with its figure among the project's pending items. The last A1 top that
+reached GDS is built on an earlier A0 (record Make signoff 10). A figure below that was not measured on the Make signoff 12
+top names the build that gave it; those of record Make signoff 7 come from a top built from the RTL before commit 6792a91,
+with the same ports, floorplan, supply grid and pin places. The timing of the SRAM paths rests on the fakeram typical-only
+views and is an estimate.
 
 Views
 -----
