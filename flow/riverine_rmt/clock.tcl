@@ -418,8 +418,11 @@ foreach slice $slices {
 # (g_slice[6].u_buffer.cmd_data[45], end of chain 48) and 48.0 ps at FF (g_slice[7].u_buffer.cmd_index[7],
 # start of chain 48), at most 47.2 ps. So each end is a flop on a leaf of the register tree, with no clock
 # gate ahead of it: of those among the chain's first or last flops, the one whose latency is closest to the
-# tree's mean. The search widens from 64 flops until it finds one; where the flops no longer follow each other
-# directly (a buffer between them) before it does, the end is left as it is and the log warns (FLW 936, 937).
+# tree's mean. The search widens from 64 flops until it holds one within chain_end_tolerance of the mean, or
+# reaches the chain's other end or a buffer between flops, and takes the closest that it saw: with the first
+# such flop taken, chain 48 began on a reset register 122.6 ps from the mean (first start of record Make
+# signoff 13). Where it sees none, the end is left as it is and the log warns (FLW 936, 937).
+set ::chain_end_tolerance 10.0
 proc chain_flop {iterm} {
     if {$iterm eq "NULL" || $iterm eq ""} {
         return ""
@@ -476,7 +479,7 @@ proc move_chain_end {port latencies mean reach} {
             }
         }
         set checked [llength $tail]
-        if {$best ne "" && [llength $tail] >= $reach} {
+        if {$best_error <= $::chain_end_tolerance && [llength $tail] >= $reach} {
             break
         }
         set previous [chain_flop [[[[lindex $tail end] findITerm SI] getNet] getFirstOutput]]
@@ -569,7 +572,7 @@ proc move_chain_start {port latencies mean reach} {
             }
         }
         set checked [llength $head]
-        if {$best ne "" && [llength $head] >= $reach} {
+        if {$best_error <= $::chain_end_tolerance && [llength $head] >= $reach} {
             break
         }
         set following [next_flop [lindex $head end]]
