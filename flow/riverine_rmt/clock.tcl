@@ -411,112 +411,23 @@ foreach slice $slices {
 # The first and the last flop of each core_clk chain take a scan input or drive a scan output, so they
 # are port registers, and their leaves decide the skew at the port registers. Stitching puts the chain's
 # ends by location alone: the top's first sign-offs found an end 66 ps later than the port registers'
-# mean, on a counter's leaf. Choosing the ends by latency alone among the chain's first and last 64 flops
-# then put them behind command clock gates, whose arrival this stage's estimate does not foretell: the
-# gates hang on the gate tree, whose wire repair gives slices 6 and 7's gates long-wire buffers, and on
-# the routed top of record Make signoff 12 the port registers' skew read 49.5 ps at SS
-# (g_slice[6].u_buffer.cmd_data[45], end of chain 48) and 48.0 ps at FF (g_slice[7].u_buffer.cmd_index[7],
-# start of chain 48), at most 47.2 ps. So each end is a flop on a leaf of the register tree, with no clock
-# gate ahead of it: of those among the chain's first or last flops, the one whose latency is closest to the
-# tree's mean. The search widens from 64 flops until it holds one within chain_end_tolerance of the mean, or
-# reaches the chain's other end or a buffer between flops, and takes the closest that it saw: with the first
-# such flop taken, chain 48 began on a reset register 122.6 ps from the mean (first start of record Make
-# signoff 13). Where it sees none, the end is left as it is and the log warns (FLW 936, 937).
+# mean, on a counter's leaf. Ends chosen by latency alone among each chain's first and last 64 flops then
+# sat behind command clock gates, whose arrival this stage's estimate does not foretell (the gates hang on
+# the gate tree, whose wire repair gives slices 6 and 7's gates long-wire buffers): the routed top of
+# record Make signoff 12 read the port registers' skew at 49.5 ps at SS (g_slice[6].u_buffer.cmd_data[45],
+# end of chain 48) and 48.0 ps at FF (g_slice[7].u_buffer.cmd_index[7], start of chain 48), at most
+# 47.2 ps. Chain 48 holds only command registers of slices 6 and 7, all gated, and reset registers more
+# than 77 ps from the tree's mean (first starts of record Make signoff 13).
+#
+# So an end stays where it is only when it is a flop on a leaf of the register tree, with no clock gate
+# ahead of it, within chain_end_tolerance of the tree's mean. Otherwise it trades places with the nearest
+# such flop in the middle of any of the top's core_clk chains: the two flops swap their scan input and scan
+# output connections, so every chain keeps its length, and with it its polarity (each flop inverts). The
+# scan-output buffer of a chain's end moves beside its new last flop. Where no flop is within the
+# tolerance, the closest to the mean is taken and the log warns (FLW 936).
 set ::chain_end_tolerance 10.0
-proc chain_flop {iterm} {
-    if {$iterm eq "NULL" || $iterm eq ""} {
-        return ""
-    }
-    set inst [$iterm getInst]
-    if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "QN"} {
-        return ""
-    }
-    return $inst
-}
 
-# whether a flop's clock comes through a clock gate (its clock net is driven by one)
-proc gated {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        return 1
-    }
-    set driver [$net getFirstOutput]
-    return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
-}
-
-# whether a flop may end a chain: no synchronizer's first stage, a latency known, no gate ahead of it
-proc end_candidate {flop latencies} {
-    set name [$flop getName]
-    return [expr {![string match {*.stage1$_DFF*} $name] && [dict exists $latencies $name] && ![gated $flop]}]
-}
-
-proc move_chain_end {port latencies mean reach} {
-    set block [ord::get_db_block]
-    set buffer [$block findInst scan_out_buffer_$port]
-    if {$buffer eq "NULL"} {
-        utl::error FLW 931 "clock: no scan_out_buffer_$port"
-    }
-    set last [chain_flop [[[$buffer findITerm A] getNet] getFirstOutput]]
-    if {$last eq ""} {
-        utl::warn FLW 932 "clock: chain $port does not end on a scan flop, left as it is"
-        return
-    }
-
-    # the tail of the chain, last flop first, as far as flops follow each other directly, widened until
-    # it holds a candidate
-    set tail [list $last]
-    set best ""
-    set best_error 1e9
-    set checked 0
-    while {1} {
-        foreach flop [lrange $tail $checked end] {
-            if {[end_candidate $flop $latencies]} {
-                set error [worst_error [dict get $latencies [$flop getName]] $mean]
-                if {$error < $best_error} {
-                    set best $flop
-                    set best_error $error
-                }
-            }
-        }
-        set checked [llength $tail]
-        if {$best_error <= $::chain_end_tolerance && [llength $tail] >= $reach} {
-            break
-        }
-        set previous [chain_flop [[[[lindex $tail end] findITerm SI] getNet] getFirstOutput]]
-        if {$previous eq ""} {
-            break
-        }
-        lappend tail $previous
-    }
-    if {$best eq ""} {
-        utl::warn FLW 936 "clock: chain $port: no flop on the register tree follows directly before its end, left as it is"
-        return
-    }
-    set last_error [expr {[dict exists $latencies [$last getName]] ? [worst_error [dict get $latencies [$last getName]] $mean] : 1e9}]
-    if {$best eq $last || ([end_candidate $last $latencies] && $last_error - $best_error < 5.0)} {
-        utl::report [format "clock: chain %d ends on %s, %.1f ps from the mean" $port [$last getName] $last_error]
-        return
-    }
-
-    # take the flop out of the chain and put it at the end
-    set into [[$best findITerm SI] getNet]
-    set out [[$best findITerm QN] getNet]
-    set next [lindex $tail [expr {[lsearch -exact $tail $best] - 1}]]
-    if {[[$next findITerm SI] getNet] ne $out} {
-        utl::error FLW 933 "clock: [$next getName] does not follow [$best getName] in chain $port"
-    }
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $into
-    set end_net [[$buffer findITerm A] getNet]
-    [$best findITerm SI] disconnect
-    [$best findITerm SI] connect $end_net
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $out
-    $buffer setLocation {*}[$best getLocation]
-    utl::report [format "clock: chain %d now ends on %s, %.1f ps from the mean, in place of %s at %.1f ps" \
-        $port [$best getName] $best_error [$last getName] $last_error]
-}
-
+# the flop whose scan input a flop's output drives directly, or ""
 proc next_flop {flop} {
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -530,13 +441,137 @@ proc next_flop {flop} {
     return ""
 }
 
-proc move_chain_start {port latencies mean reach} {
+# the flop whose output drives a flop's scan input directly, or ""
+proc previous_flop {flop} {
+    set net [[$flop findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"
+            || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+# whether a flop's clock comes through a clock gate (its clock net is driven by one)
+proc gated {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# a flop's latency error against the mean, in ps, or 1e9 where it has none
+proc end_error {flop latencies mean} {
+    set name [$flop getName]
+    if {![dict exists $latencies $name]} {
+        return 1e9
+    }
+    return [worst_error [dict get $latencies $name] $mean]
+}
+
+# whether a flop may stand at a chain's end: no synchronizer's first stage, a latency known, no gate ahead
+proc end_candidate {flop latencies} {
+    set name [$flop getName]
+    return [expr {![string match {*.stage1$_DFF*} $name] && [dict exists $latencies $name] && ![gated $flop]}]
+}
+
+# the flop to trade places with an end flop: a candidate with flops directly before and after it (so in a
+# chain's middle), not next to the end flop, within the tolerance and nearest to it, else the closest to the
+# mean; {} where there is none
+proc swap_partner {end latencies mean} {
     set block [ord::get_db_block]
-    set start_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    lassign [$end getLocation] end_x end_y
+    set near ""
+    set near_distance 1e18
+    set close ""
+    set close_error 1e9
+    dict for {name corners} $latencies {
+        set flop [$block findInst $name]
+        if {$flop eq $end || ![string match SDFH* [[$flop getMaster] getName]] || ![end_candidate $flop $latencies]} {
+            continue
+        }
+        set before [previous_flop $flop]
+        set after [next_flop $flop]
+        if {$before eq "" || $after eq "" || $before eq $end || $after eq $end} {
+            continue
+        }
+        set error [worst_error $corners $mean]
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$error <= $::chain_end_tolerance && $distance < $near_distance} {
+            set near $flop
+            set near_distance $distance
+        }
+        if {$error < $close_error} {
+            set close $flop
+            set close_error $error
+        }
+    }
+    if {$near ne ""} {
+        return $near
+    }
+    if {$close ne ""} {
+        utl::warn FLW 936 [format "clock: no register-tree flop within %.1f ps of the mean to end a chain on; %s at %.1f ps taken" \
+            $::chain_end_tolerance [$close getName] $close_error]
+    }
+    return $close
+}
+
+# Two flops trade places in the chains: each takes the other's scan input net, and the scan input (or the
+# scan-output buffer) that each one drove is driven by the other. load_* is the pin that the flop's output
+# drives in its chain.
+proc swap_flops {a load_a b load_b} {
+    set in_a [[$a findITerm SI] getNet]
+    set in_b [[$b findITerm SI] getNet]
+    set out_a [[$a findITerm QN] getNet]
+    set out_b [[$b findITerm QN] getNet]
+    foreach iterm [list [$a findITerm SI] [$b findITerm SI] $load_a $load_b] {
+        $iterm disconnect
+    }
+    [$a findITerm SI] connect $in_b
+    [$b findITerm SI] connect $in_a
+    $load_a connect $out_b
+    $load_b connect $out_a
+}
+
+proc fix_chain_end {port latencies mean} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst scan_out_buffer_$port]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 931 "clock: no scan_out_buffer_$port"
+    }
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    set last [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$last eq "" || ![string match SDFH* [[$last getMaster] getName]] || [[$driver getMTerm] getName] ne "QN"} {
+        utl::error FLW 932 "clock: chain $port does not end on a scan flop"
+    }
+    set last_error [end_error $last $latencies $mean]
+    if {[end_candidate $last $latencies] && $last_error <= $::chain_end_tolerance} {
+        utl::report [format "clock: chain %d ends on %s, %.1f ps from the mean" $port [$last getName] $last_error]
+        return
+    }
+    set partner [swap_partner $last $latencies $mean]
+    if {$partner eq ""} {
+        utl::error FLW 933 "clock: no flop to end chain $port on"
+    }
+    swap_flops $last [$buffer findITerm A] $partner [[next_flop $partner] findITerm SI]
+    $buffer setLocation {*}[$partner getLocation]
+    utl::report [format "clock: chain %d now ends on %s, %.1f ps from the mean, in place of %s at %.1f ps, which takes its place" \
+        $port [$partner getName] [end_error $partner $latencies $mean] [$last getName] $last_error]
+}
+
+proc fix_chain_start {port latencies mean} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
     # through the buffers that the placement's repair put after the port, if any
     set first ""
-    for {set hops 0} {$first eq "" && $start_net ne "NULL" && $hops < 8} {incr hops} {
-        set loads [lmap iterm [$start_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    for {set hops 0} {$first eq "" && $net ne "NULL" && $hops < 8} {incr hops} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] != 1} {
             break
         }
@@ -545,64 +580,30 @@ proc move_chain_start {port latencies mean reach} {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
             set first [$iterm getInst]
         } elseif {[string match BUF* [$master getName]]} {
-            set start_net [[[$iterm getInst] findITerm Y] getNet]
+            set net [[[$iterm getInst] findITerm Y] getNet]
         } else {
             break
         }
     }
     if {$first eq ""} {
-        utl::warn FLW 935 "clock: chain $port does not begin on a scan flop, left as it is"
-        return
+        utl::error FLW 934 "clock: chain $port does not begin on a scan flop"
     }
-
-    # the head of the chain, first flop first, widened until it holds a candidate; a candidate must have a
-    # flop after it
-    set head [list $first]
-    set best ""
-    set best_error 1e9
-    set checked 0
-    while {1} {
-        foreach flop [lrange $head $checked end] {
-            if {[end_candidate $flop $latencies] && [next_flop $flop] ne ""} {
-                set error [worst_error [dict get $latencies [$flop getName]] $mean]
-                if {$error < $best_error} {
-                    set best $flop
-                    set best_error $error
-                }
-            }
-        }
-        set checked [llength $head]
-        if {$best_error <= $::chain_end_tolerance && [llength $head] >= $reach} {
-            break
-        }
-        set following [next_flop [lindex $head end]]
-        if {$following eq ""} {
-            break
-        }
-        lappend head $following
-    }
-    if {$best eq ""} {
-        utl::warn FLW 937 "clock: chain $port: no flop on the register tree follows directly after its start, left as it is"
-        return
-    }
-    set first_error [expr {[dict exists $latencies [$first getName]] ? [worst_error [dict get $latencies [$first getName]] $mean] : 1e9}]
-    if {$best eq $first || ([end_candidate $first $latencies] && [next_flop $first] ne "" && $first_error - $best_error < 5.0)} {
+    set first_error [end_error $first $latencies $mean]
+    if {[end_candidate $first $latencies] && $first_error <= $::chain_end_tolerance} {
         utl::report [format "clock: chain %d begins on %s, %.1f ps from the mean" $port [$first getName] $first_error]
         return
     }
-
-    # take the flop out of the chain and put it at the front
-    set into [[$best findITerm SI] getNet]
-    set out [[$best findITerm QN] getNet]
-    set next [next_flop $best]
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $into
-    [$best findITerm SI] disconnect
-    [$best findITerm SI] connect $start_net
-    [$first findITerm SI] disconnect
-    [$first findITerm SI] connect $out
-    utl::report [format "clock: chain %d now begins on %s, %.1f ps from the mean, in place of %s at %.1f ps" \
-        $port [$best getName] $best_error [$first getName] $first_error]
+    set following [next_flop $first]
+    if {$following eq ""} {
+        utl::error FLW 935 "clock: no flop follows [$first getName], the start of chain $port, directly"
+    }
+    set partner [swap_partner $first $latencies $mean]
+    if {$partner eq ""} {
+        utl::error FLW 933 "clock: no flop to begin chain $port on"
+    }
+    swap_flops $first [$following findITerm SI] $partner [[next_flop $partner] findITerm SI]
+    utl::report [format "clock: chain %d now begins on %s, %.1f ps from the mean, in place of %s at %.1f ps, which takes its place" \
+        $port [$partner getName] [end_error $partner $latencies $mean] [$first getName] $first_error]
 }
 
 set latencies [register_latencies]
@@ -614,8 +615,8 @@ foreach name [dict keys $latencies] {
 }
 set tree_mean [mean_latency $latencies $flops]
 foreach port {48 49 50 51} {
-    move_chain_end $port $latencies $tree_mean 64
-    move_chain_start $port $latencies $tree_mean 64
+    fix_chain_end $port $latencies $tree_mean
+    fix_chain_start $port $latencies $tree_mean
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
