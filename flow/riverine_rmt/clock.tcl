@@ -425,7 +425,7 @@ foreach slice $slices {
 # output connections, so every chain keeps its length, and with it its polarity (each flop inverts). The
 # scan-output buffer of a chain's end moves beside its new last flop. Where no flop is within the
 # tolerance, the closest to the mean is taken and the log warns (FLW 936).
-set ::chain_end_tolerance 10.0
+set ::chain_end_tolerance 5.0
 
 # the flop whose scan input a flop's output drives directly, or ""
 proc next_flop {flop} {
