@@ -6,14 +6,15 @@ It contains eight hardened slices (``rmt_slice``), which the chip never sees apa
 pins and its M7 supply straps and times it with the top's views. Two revisions are delivered. A0 is the block as built, and A1
 is a metal-only respin of A0 (see Revision A1).
 
-Neither revision of the top is signed off. The last A0 layout of the top that reached GDS is that of record Make signoff 12,
-built from the current RTL (with the fabric-reset change of commit 6792a91): setup is met at every corner; hold (-4.5 ps at
-FF on 5 endpoints), the ``core_clk`` port registers' skew (49.5 ps at SS against 47.2 ps) and the sign-off command's static
-drop miss their targets, and each miss is listed with its figure among the project's pending items. The last A1 top that
-reached GDS is built on an earlier A0 (record Make signoff 10). A figure below that was not measured on the Make signoff 12
-top names the build that gave it; those of record Make signoff 7 come from a top built from the RTL before commit 6792a91,
-with the same ports, floorplan, supply grid and pin places. The timing of the SRAM paths rests on the fakeram typical-only
-views and is an estimate.
+Neither revision of the top is signed off. The A0 top of record is that of record Make signoff 13, built from the current
+RTL (with the fabric-reset change of commit 6792a91). Its sign-off run ends in ``SIGNOFF OPEN``: setup misses by 59.2 ps
+at SS on one output (``scan_out[4]``, a long path from slice 0's scan output to its port, open to be repaired), hold by
+2.9 ps at FF on 3 endpoints, and the sign-off command's static drop is above its limit; each miss is listed with its
+figure among the project's pending items. The clock checks pass, the ``core_clk`` port registers within 14.1 ps of their
+mean. The last A1 top that reached GDS is built on an earlier A0 (record Make signoff 10). A figure below that was not
+measured on the Make signoff 13 top names the build that gave it; those of record Make signoff 7 come from a top built
+from the RTL before commit 6792a91, with the same ports, floorplan, supply grid and pin places. The timing of the SRAM
+paths rests on the fakeram typical-only views and is an estimate.
 
 Views
 -----
@@ -206,9 +207,10 @@ Insertion delay from the clock port to the clock pins (rising edge, ps), from th
      - 99.7 to 180.2
 
 The top's range for ``core_clk`` includes the clock pins inside the slices. The port budgets count from the mean arrival at the
-level's own registers, which at SS is 462.1 ps for ``core_clk`` and 353.9 ps for ``hclk`` at the top (238.8 ps in the slice),
-as the sign-off runs of record Make signoff 7 read it in mode ``func``. The port registers lie within 31.1 ps (``core_clk``) and
-66.8 ps (``hclk``) of that mean at SS, against 5% of each period (39.1 ps in the slice).
+level's own registers, which at SS is 475.7 ps for ``core_clk`` and 363.4 ps for ``hclk`` at the top (record Make signoff 13)
+and 238.8 ps in the slice (record Make signoff 7), as the sign-off runs read it in mode ``func``. The top's port registers
+lie within 14.1 ps (``core_clk``) and 81.8 ps (``hclk``) of that mean at SS, against 5% of each period (47.2 ps and 100 ps);
+the slice's within 39.1 ps.
 
 Resets
 ------

@@ -772,3 +772,37 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router; DRC check passes
      - 4,636
      - Make signoff 12: the top's global route with pin swaps off, through the timing ECO and sign-off
+   * - Make signoff 13, slice
+     - slice
+     - every stage from an empty build folder (commit bb99796), with the figures of records Make signoff 7 to 10;
+       sign-off SIGNOFF PASS (28 passed), A1 SIGNOFF PASS (29 passed)
+     - +33.6 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 router; DRC check passes
+     - 3,302
+     - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round
+   * - Make signoff 13, top, first and second starts
+     - top
+     - clock tree with chain ends among ungated flops (commits bb99796 and d5b7be9): chain 48 began on a reset register
+       77 to 123 ps from the mean; stopped in global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round
+   * - Make signoff 13, top
+     - top
+     - clock tree with each chain end swapped with a register-tree flop within 5 ps of the mean (commit 2c5d414), global
+       route, detailed route clean, one timing ECO round (route clean at its second attempt), final stage and GDS;
+       sign-off SIGNOFF OPEN (28 passed; open ir, slack)
+     - -59.2 (sign-off, SS, scan_out[4])
+     - -59.2
+     - -2.9 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,684
+     - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round

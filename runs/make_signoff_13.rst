@@ -97,3 +97,101 @@ The timing ECO
    eco round 1: 2147 cells added, 59 resized, 0 removed
    eco round 1: 4288 nets rerouted
    eco round 1: 5528 nets on pins SE SI routed anew too
+   route, other wires kept: attempt 1 stopped in its third pass (12,462 and 793 violations) at a pin without access
+        (u_counters.g_counter[27].value[28]/D, DRT-1231); attempt 2, with that cell's 2 nets routed anew too:
+        12,469, 801, 489, 19, 1, 1 and 0 violations in seven passes (31.6 minutes, 12 threads)
+   eco round 1: route with the other wires kept clean
+   eco after round 1: setup WNS -65.0 ps TNS -65.0 ps (slow), hold WNS -2.9 ps TNS -4.4 ps (fast)
+   eco after round 1: 0 slew and load misses
+
+The stage took 67.2 minutes (01:50 to 02:57 UTC). The final stage's report reads the same: setup -65.0 ps at SS
+(hold +15.9 ps there), hold -2.9 ps at FF (setup +139.7 ps there). The top's flow step took 121.4 minutes in all, from
+synthesis to GDS.
+
+The one setup miss is new on this layout. A scratch timing session on the stage's database and extraction (the flow's
+constraints, read again with the built tree) gives its path at SS:
+
+.. code-block:: text
+
+   u_slice0/core_clk at 314.3 ps, clock to u_slice0/scan_out[4] 376.3 ps (690.6)
+   u_slice0_scan_out_4_buffer BUFx4     42.5  (x 285, y 424 um)   net hpwl  35.7 um, M1-M3
+   place7909 BUFx6f                     34.1  (x 296, y 399)      net hpwl 123.1 um, M1-M3
+   place7908 BUFx12f (SLVT)            102.1  (x 265, y 308)      net hpwl  96.3 um, M1-M5
+   place7907 BUFx6f (SLVT)              85.3  (x 248, y 229)      net hpwl  36.1 um, M1-M5
+   wire11401 BUFx16f                    45.9  (x 283, y 230)      net hpwl 164.2 um, M1-M4, most on M2 and M3
+   place7906 BUFx12f (SLVT)            138.3  (x 232, y 118)      net hpwl 132.1 um, M1-M7
+   wire6765 BUFx16f (SLVT)              53.7  (x 215, y 4)        net hpwl  59.0 um, M1-M5
+   scan_out[4] (x 161, y 0) at 1201.5 ps; required 1128.9 ps (capture at the registers' mean less 28 ps and the
+   283 ps output budget): slack -72.6 ps in the scratch session, -65.0 ps in the stage's report
+
+Slice 0 stands at the die's north end and its chain's scan output port on the south edge, so the net runs about
+500 um along the die's east margin beside the slices, which block M1 to M6, largely on M2 and M3. The next worst
+``core_clk`` endpoints are scan_out[13] (+10.8 ps), scan_out[11] (+19.2 ps) and scan_out[7] (+21.2 ps) on the same
+kind of path. The stage's setup repair worked on the global-route estimate of the nets that it changed, and its route
+laid those nets again with every other wire kept.
+
+The chain ends on the same extraction (scratch session; each flop's clock latency against the mean of the eight):
+
+.. code-block:: text
+
+                                                                 SS               FF
+   chain 48 end    g_slice[3].u_buffer.g_pointer_sync[0].u_sync_write.stage2   469.4 (+4.2)   307.7 (+0.6)
+   chain 48 start  g_slice[4].u_buffer.read_outstanding                        469.1 (+3.9)   307.4 (+0.4)
+   chain 49 end    u_counters.g_counter[20].value[37]                          463.5 (-1.7)   308.2 (+1.2)
+   chain 49 start  g_slice[3].u_buffer.g_pointer_sync[2].u_sync_write.stage2   469.3 (+4.1)   307.6 (+0.6)
+   chain 50 end    u_counters.g_counter[2].value[19]                           461.6 (-3.6)   305.4 (-1.6)
+   chain 50 start  u_counters.g_counter[3].value[32]                           464.5 (-0.7)   308.2 (+1.1)
+   chain 51 end    u_counters.g_counter[19].value[14]                          462.4 (-2.8)   306.2 (-0.8)
+   chain 51 start  u_counters.g_counter[2].value[20]                           461.7 (-3.5)   305.5 (-1.5)
+   mean                                                                        465.2          307.0
+
+On that reading the port-skew rows of ``signoff/pending`` (A0 and A1) would be stale, so they were removed, and the A1
+slew row with them (A0 reads no slew miss), before the sign-off runs began (commit cf2495c, pulled into the clone
+while its script waited after the top's flow); the slack row was brought to this layout.
+
+The slice's sign-off runs
+-------------------------
+
+Both ran beside the top's flow, the slice's on its database rebuilt from an empty folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS rmt_slice: 28 passed (setup +33.6 ps, hold +8.4 ps, 34.751 mW, cell area 3,302 um2)
+   SIGNOFF PASS rmt_slice_a1: 29 passed (setup +33.5 ps, hold +8.2 ps)
+
+The rebuilt slice gives the figures of records Make signoff 7 to 10 again.
+
+The top's sign-off run
+----------------------
+
+``signoff run signoff/riverine_rmt.toml -j 8 --record`` beside the top's A1 build (27.4 minutes), with the pending list
+of commit cf2495c:
+
+.. code-block:: text
+
+   SIGNOFF OPEN riverine_rmt (not signed off): 28 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, record
+   OPEN  slack   output_setup/func/SS: -0.059196 ns, u_slice0/scan_out[4] to scan_out[4]; 1 of 1955 endpoints miss
+                 hold/func/FF: -0.002933 ns, u_reset_ctrl.g_slice_reset[6].rst_n_q/QN to g_slice[6].u_buffer.cmd_target[0]/SI;
+                 3 of 13873 endpoints miss, by 0.006135 ns in all (hold/shift/FF alike)
+   PASS  clocks  port_skew/func/SS/core_clk: 0.0141 ns (at most 0.04715), u_counters.g_counter[2].value[19]/CLK at 0.4616,
+                 mean 0.4757; 0 of 8 port registers over (TT 0.012949 ns, FF 0.012762 ns)
+                 port_skew/func/SS/hclk: 0.08177 ns (at most 0.1); clock-pin slew at TT 42.985 ps (at most 60)
+   PASS  electrical  0 pins over at every corner; worst slew place7906/A 0.2641 ns at SS (at most 0.32)
+   OPEN  ir      drop/VDD: 2.8593 % (at most 2), drop/VSS: 2.6869 %
+   figures: setup_slack_ns=-0.059196 hold_slack_ns=-0.002933 power_mw=290.41 cell_area_um2=4684
+            wire_length_um=3.7416e+05 synth_cells=19768
+
+The three hold misses at FF (``hold.rpt``):
+
+.. code-block:: text
+
+   -2.9 ps  u_reset_ctrl.g_slice_reset[6].rst_n_q      ->  g_slice[6].u_buffer.cmd_target[0]/SI
+   -1.8 ps  scan_in[53]                                ->  g_slice[7].u_buffer.g_word[3].word[6]/SI
+   -1.4 ps  g_slice[1].u_buffer.g_word[0].word[38]     ->  g_slice[0].u_buffer.g_word[2].word[34]/SI
+
+Lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL comparison, crossings, routing, LVS,
+DRC, power, parasitics, constraints, exceptions, levels, goals and faults pass. The port-register skew of ``core_clk``,
+49.5 ps in record Make signoff 12, reads 14.1 ps. Setup misses at one output, the new miss above; hold misses by less
+than in record Make signoff 12 (-4.5 ps on 5 endpoints). The layout picture is ``make_signoff_13_top.png``
+(``make picture-riverine_rmt`` on this run's database).
+
