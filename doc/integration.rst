@@ -143,17 +143,17 @@ slice's power (34.8 mW) at the centres of its M6 pins.
      - 2.0%
      - 2.86%
      - 2.69%
-     - record Make signoff 7
+     - record Make signoff 13
    * - top's cells, laid out flat with the slices
      - 2.0%
-     - 0.578%
-     - 0.555%
-     - record Make signoff 7 (``make flat-ir``)
+     - 0.644%
+     - 0.655%
+     - record Make signoff 13 (``make flat-ir``)
    * - slices' cells, laid out flat in the top
      - 3.0%
-     - 1.561%
-     - 0.996%
-     - record Make signoff 7 (``make flat-ir``)
+     - 1.562%
+     - 0.997%
+     - record Make signoff 13 (``make flat-ir``)
 
 Clocks
 ------
@@ -180,7 +180,8 @@ Clocks
 The two clocks are asynchronous. Every path between them ends on a synchronizer, a Gray-coded pointer or data held under a
 synchronized qualifier, and the SDC bounds it to one core period (943 ps) without a hold check.
 
-Insertion delay from the clock port to the clock pins (rising edge, ps), from the timing views of ``make handoff``:
+Insertion delay from the clock port to the clock pins (rising edge, ps), from the timing views of ``make handoff`` (record Make
+signoff 13; the slice's are those of record Make signoff 7 again):
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +193,14 @@ Insertion delay from the clock port to the clock pins (rising edge, ps), from th
      - FF
    * - ``riverine_rmt``
      - ``core_clk``
-     - 335.4 to 618.6
-     - 264.0 to 510.9
-     - 223.3 to 448.3
+     - 353.1 to 600.2
+     - 276.5 to 489.9
+     - 232.1 to 426.6
    * - ``riverine_rmt``
      - ``hclk``
-     - 217.6 to 397.9
-     - 174.4 to 331.4
-     - 150.3 to 292.6
+     - 296.1 to 441.8
+     - 236.1 to 348.7
+     - 201.5 to 296.6
    * - ``rmt_slice``
      - ``core_clk``
      - 160.3 to 256.6
@@ -308,7 +309,7 @@ one clock domain and at most 800 flops.
    * - ``scan_in[56:52]`` to ``scan_out[56:52]``
      - top, ``hclk``
 
-The routed block's chains hold 590 to 681 flops, and a shift simulation passes through all 57 (record Make signoff 7). Shift
+The routed block's chains hold 590 to 681 flops, and a shift simulation passes through all 57 (record Make signoff 13). Shift
 runs at 10 ns on both clocks, and capture is timed as mode ``func``. The interface specification (section Scan) gives each
 chain's polarity.
 
@@ -336,19 +337,19 @@ an A1 database shows the cells that its changes use.
      - 3.39%
      - 21.5 um, 20.0 um
    * - top
-     - 136
-     - 134 on ``core_clk``, 2 on ``hclk``
-     - 1,088
-     - 3.38%
-     - 20.9 um, 20.1 um
+     - 137
+     - 135 on ``core_clk``, 2 on ``hclk``
+     - 1,096
+     - 3.24%
+     - 20.9 um, 20.2 um
 
 In the slice, the west zone holds 54 units in 8 clusters, the three pin channels 21 units, the side of the 64x28 macro 7, the
 east zone 14, and the band under the macros 5 clusters of one unit each. The top has 9 clusters in each of its 9 horizontal
 bands (the south margin with 10 units, the 6 channels between slices, the strip and the north margin with 11 each), 17 units
-along the west margin, 17 along the east margin, and 4 beside the AHB registers, whose flops are two on ``hclk`` and two on
+along the west margin, 18 along the east margin, and 4 beside the AHB registers, whose flops are two on ``hclk`` and two on
 ``core_clk``. A spare flop far from its clock leaf has a buffer of its own beside it, named after the flop with ``_clock``; it is
 part of the clock tree and not a spare. No spare is used in A0. These figures come from ``make spare-map`` and the spare check
-on the build of record Make signoff 7.
+on the build of record Make signoff 13 (the slice's as in record Make signoff 7).
 
 Revision A1
 -----------

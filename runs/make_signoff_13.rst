@@ -195,3 +195,38 @@ DRC, power, parasitics, constraints, exceptions, levels, goals and faults pass. 
 than in record Make signoff 12 (-4.5 ps on 5 endpoints). The layout picture is ``make_signoff_13_top.png``
 (``make picture-riverine_rmt`` on this run's database).
 
+The own scripts
+---------------
+
+After the top's sign-off run: ``make checks`` (508 s), ``checks-fails``, ``check-floorplan``, ``xprop``,
+``fabric-reset`` and ``fabric-reset-fails`` pass. ``make flat-timing`` (534 s) fails in func, at SS on setup and at FF
+on hold; its failing cases ``flat-timing-fails`` and ``flat-timing-fails-annotation`` pass (each fails as it must).
+
+.. code-block:: text
+
+   mode   corner    setup WNS  setup TNS   hold WNS   hold TNS  top setup   top hold setup diff  hold diff
+   func   slow          -20.9      -20.9       15.9        0.0      -59.2       15.9       38.3        0.0
+   func   typical        79.4        0.0       10.1        0.0       80.6       10.1       -1.2        0.0
+   func   fast          135.9        0.0       -2.9       -6.1      144.0       -2.9       -8.0       -0.0
+   shift  slow          375.7        0.0       26.6        0.0      296.6       15.9       79.1       10.6
+   shift  typical       504.5        0.0       14.8        0.0      450.6       10.1       53.9        4.8
+   shift  fast          577.1        0.0        2.4        0.0      525.3       -2.9       51.8        5.4
+   FLAT FAIL: func slow: setup -20.9 ps, hold 15.9 ps; func fast: setup 135.9 ps, hold -2.9 ps
+
+Flat, the ``scan_out[4]`` path reads 38.3 ps better than the top's own run, which takes slice 0's clock-to-output from
+the slice's slow view; it still misses.
+
+``make flat-ir`` passes (375 s; worst drop 1.562% of 0.70 V in the slices' cells against 3.0%, and in the top's cells
+0.644% on VDD and 0.655% on VSS against 2.0%, every one of the 1,344 feed points of each rail fed, 290.4 mW), and its
+failing cases ``flat-ir-fails`` and ``flat-ir-fails-feed`` pass. ``make cell-breakdown`` passes (31,298 placed cells,
+4,683.99 um2, as the sign-off report reads; 4,246 hold buffers) and ``cell-breakdown-fails`` passes. The A0 hand-off
+(``make handoff-A0``, 226 s) wrote both levels' views. The spare check reads 137 spare flops and 1,096 spare gates at the
+top (3.24% of cell area, worst point 20.9 um from a spare flop and 20.2 um from a spare gate), and the scan check 57
+chains of 590 to 681 flops shifted through, with the chains' lengths and polarities as before.
+
+The top's revision A1
+---------------------
+
+Built on this run's A0 database beside the top's sign-off run and own scripts (6 threads, 59.0 minutes): change 2 on
+18 spare cells beside the AHB registers, the whole level routed again (76, 41, 28, 1, 1 and 0 violations in six passes).
+
