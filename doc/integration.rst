@@ -376,13 +376,13 @@ the A1 databases as A0's are from A0's.
 changed shapes on each metal and via layer. It fails on a copy of the slice with one cell moved by a site
 (``make check-layers-fails``).
 
-A1 as built (record Make signoff 7). Change 1 takes 3 spare gates of the slice (``spare_default_inv_5``,
-``spare_band2_inv_1``, ``spare_default_nor2_10``); change 2 takes 17 spare gates and one spare flop of the top, beside the AHB
-registers (``spare_bus_*``) and in band 5. Each level was routed again whole around the changed nets, every other net
-keeping its wires where the router allowed: 18 nets in the slice and 59 at the top (34 of the patch and 25 others, the
-clock roots among them). ``make check-layers`` finds every layer below M1 identical at both levels (18 base layers); in the
+A1 as built (record Make signoff 13). Change 1 takes 3 spare gates of the slice (``spare_default_inv_5``,
+``spare_band2_inv_1``, ``spare_default_nor2_10``); change 2 takes 18 spare gates and one spare flop of the top, beside the
+AHB registers (``spare_bus_*``) and in band 5. Each level was routed again whole around the changed nets, every other net
+keeping its wires where the router allowed: at the top 59 nets got new wires (35 of the patch and 24 others, the clock
+roots among them). ``make check-layers`` finds every layer below M1 identical at both levels (18 base layers); in the
 slice the changed shapes number M1 22, M2 603, M3 760, M4 265, M5 94 and M6 57, and in the top's GDS, which holds the A1
-slice, M1 231, M2 5,608, M3 6,966, M4 2,456, M5 875, M6 540 and M7 27.
+slice, M1 234, M2 5,536, M3 6,854, M4 2,375, M5 856, M6 549 and M7 42.
 The A1 slice is signed off (``SIGNOFF PASS``, setup +33.5 ps, hold +8.2 ps). The A1 top is not: besides A0's misses it
-misses setup by 71.6 ps at SS from ``ahb_haddr[10]`` to ``u_ahb.ahb_hrdata[17]``, the status read of change 2 through its
+misses setup by 29.9 ps at SS from ``ahb_haddr[9]`` to ``u_ahb.ahb_hrdata[17]``, the status read of change 2 through its
 chain of spare gates, which only new or resized cells could mend; it is listed and not mended.

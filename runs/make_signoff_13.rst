@@ -230,3 +230,59 @@ The top's revision A1
 Built on this run's A0 database beside the top's sign-off run and own scripts (6 threads, 59.0 minutes): change 2 on
 18 spare cells beside the AHB registers, the whole level routed again (76, 41, 28, 1, 1 and 0 violations in six passes).
 
+Its sign-off run (``-j 14``, 17.3 minutes), with A0's database as its frozen start:
+
+.. code-block:: text
+
+   SIGNOFF OPEN riverine_rmt_a1 (not signed off): 29 passed; open: ir, slack; not applicable: antenna, rebuilt, record
+   OPEN  slack   setup/func/SS: -0.029898 ns, ahb_haddr[9] to u_ahb.ahb_hrdata[17]/D (change 2's status read)
+                 output_setup/func/SS: -0.058782 ns, u_slice0/scan_out[4] to scan_out[4] (A0's miss)
+                 hold/func/FF: -0.00187 ns, u_reset_ctrl.g_slice_reset[6].rst_n_q/QN to
+                 g_slice[6].u_buffer.cmd_target[0]/SI; 3 of 13874 endpoints miss, by 0.00482 ns in all
+   PASS  clocks  port_skew/func/SS/core_clk: 0.014155 ns (at most 0.04715); TT 0.013001 ns; FF 0.012816 ns
+   PASS  electrical  0 pins over at every corner; worst slew spare_band5_5_aoi22_0/B1 0.2749 ns at SS
+   PASS  frozen  base_layers, pins, outline: 0 changes
+   OPEN  ir      drop/VDD: 2.8593 %, drop/VSS: 2.687 %
+
+``make a1-spares`` passes (18 spare gates used at the top, under 30) and ``a1-spares-fails`` passes. ``make a1-layers``
+passes: every base layer of both levels identical to A0's (18 layers); the top's GDS changes M1 234, M2 5,536,
+M3 6,854, M4 2,375, M5 856, M6 549 and M7 42 shapes. Change 2's status read misses by 29.9 ps (-25.4 ps in record Make
+signoff 10, -71.6 ps in record Make signoff 7).
+
+``make handoff-A1`` (361 s) wrote both levels' A1 views, and ``make a1-bench-fails`` passes. The A1 layout picture is
+``make_signoff_13_top_a1.png`` (``make picture-a1-riverine_rmt``).
+
+The run
+-------
+
+The start ended at 04:33 UTC after 212 minutes: ``signoff: failed: riverine_rmt flat-timing riverine_rmt_a1`` (the
+top's two sign-off runs end in ``SIGNOFF OPEN``, which the script counts as not passed, and the own flat timing fails).
+Every step of the script ran. Its timings on this machine, with nothing else but the scratch sessions named here beside
+it: the slice's flow 12.6 minutes from its detailed route on (its earlier stages ran in the same clone from 23:53 UTC,
+25 minutes), the top from synthesis to GDS 121.4 minutes, the top's sign-off run 27.4 minutes, the own scripts and the A0
+hand-off 31 minutes, the top's A1 59.0 minutes beside them, A1's sign-off run 17.3 minutes.
+
+``runs/signoff.csv`` holds the figures that the four sign-off runs wrote (``--record``).
+
+Reading
+-------
+
+- Port skew: with every chain end on a register-tree leaf within 5 ps of the placed tree's mean, the eight ``core_clk``
+  port registers lie within 14.1 ps of their mean at SS (49.5 ps in record Make signoff 12), and the scratch reading on
+  the ECO's extraction (4.2 ps from the eight registers' own mean) agreed in kind. The swaps move four gated command
+  registers and four counter registers into the chains' middles; every chain keeps its length and polarity.
+- Setup: ``scan_out[4]`` misses by 59.2 ps. Its path is as long as before (slice 0's scan output to a port on the south
+  edge); its wires came out slower on this layout. A scratch session rerouted the path's four longest nets (incremental
+  global route, M2 and M3 capacity cut to 5%, and again with ``-resistance_aware``): their guides kept M2 and M3, and the
+  detailed route of those nets alone went over the whole die (20% of its first pass in 5.7 minutes on 5 threads), so it
+  was stopped; no repair was tried on the layout.
+- Hold: 3 misses, the worst -2.9 ps, of the kinds seen before (a reset register into a command register's scan input, a
+  scan input into a command word, a command-buffer scan hop).
+
+What was not run or not checked
+-------------------------------
+
+- No repair of the ``scan_out[4]`` setup miss was laid out; the top is not signed off in either revision.
+- The second ECO round (``eco2.tcl``) is outside the build and was not run.
+- The port-skew and A1 slew rows were removed on a scratch reading before the sign-off runs, and both runs confirmed it
+  (clocks and electrical pass in both).
