@@ -806,3 +806,14 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router; DRC check passes
      - 4,684
      - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round
+   * - Make signoff 13, top A1
+     - top
+     - revision A1 on the top's database, the whole level routed again (clean in six passes); sign-off SIGNOFF OPEN
+       (29 passed; open ir, slack)
+     - -58.8 (sign-off, SS, scan_out[4]); change 2's status read -29.9
+     - -88.7
+     - -1.9 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,684
+     - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round

@@ -260,7 +260,7 @@ top's two sign-off runs end in ``SIGNOFF OPEN``, which the script counts as not 
 Every step of the script ran. Its timings on this machine, with nothing else but the scratch sessions named here beside
 it: the slice's flow 12.6 minutes from its detailed route on (its earlier stages ran in the same clone from 23:53 UTC,
 25 minutes), the top from synthesis to GDS 121.4 minutes, the top's sign-off run 27.4 minutes, the own scripts and the A0
-hand-off 31 minutes, the top's A1 59.0 minutes beside them, A1's sign-off run 17.3 minutes.
+hand-off 39.4 minutes, the top's A1 59.0 minutes beside them, A1's sign-off run 17.3 minutes.
 
 ``runs/signoff.csv`` holds the figures that the four sign-off runs wrote (``--record``).
 
@@ -276,6 +276,13 @@ Reading
   global route, M2 and M3 capacity cut to 5%, and again with ``-resistance_aware``): their guides kept M2 and M3, and the
   detailed route of those nets alone went over the whole die (20% of its first pass in 5.7 minutes on 5 threads), so it
   was stopped; no repair was tried on the layout.
+- The same path on the detailed route before the ECO (scratch session: the route stage's database extracted afresh, the
+  flow's constraints read with the built tree) read -19.1 ps at SS, with ``scan_out[11]`` at -12.3 ps and ``scan_out[7]``
+  at -3.2 ps: ``place7907`` then drove one 47 fF net straight to ``place7906`` (70.8 ps of wire), and ``place7908`` was a
+  BUFx6f. The ECO's slew repair (35% margin) split that net with ``wire11401`` and its setup repair sized ``place7908``
+  up, both judged on the global-route estimate of the nets that they changed; laid again with every other wire kept,
+  the two nets came out at 44.5 and 86.8 ps of wire, and the path at -61.0 ps in the same scratch reading. So the miss
+  comes from the round's own changes on a long path, read on estimates and then laid on low metal.
 - Hold: 3 misses, the worst -2.9 ps, of the kinds seen before (a reset register into a command register's scan input, a
   scan input into a command word, a command-buffer scan hop).
 
