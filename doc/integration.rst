@@ -11,10 +11,10 @@ RTL (with the fabric-reset change of commit 6792a91). Its sign-off run ends in `
 at SS on one output (``scan_out[4]``, a long path from slice 0's scan output to its port, open to be repaired), hold by
 2.9 ps at FF on 3 endpoints, and the sign-off command's static drop is above its limit; each miss is listed with its
 figure among the project's pending items. The clock checks pass, the ``core_clk`` port registers within 14.1 ps of their
-mean. The last A1 top that reached GDS is built on an earlier A0 (record Make signoff 10). A figure below that was not
-measured on the Make signoff 13 top names the build that gave it; those of record Make signoff 7 come from a top built
-from the RTL before commit 6792a91, with the same ports, floorplan, supply grid and pin places. The timing of the SRAM
-paths rests on the fakeram typical-only views and is an estimate.
+mean. The A1 top of record is built on this A0 in the same run and ends in ``SIGNOFF OPEN`` as well (see Revision A1).
+A figure below that was not measured on the build of record Make signoff 13 names the build that gave it (the slice's, of
+record Make signoff 7, are the same). The timing of the SRAM paths rests on the fakeram typical-only views and is an
+estimate.
 
 Views
 -----
