@@ -286,10 +286,30 @@ Reading
 - Hold: 3 misses, the worst -2.9 ps, of the kinds seen before (a reset register into a command register's scan input, a
   scan input into a command word, a command-buffer scan hop).
 
+Repeater trial on the routed top (scratch session, not in any layout)
+---------------------------------------------------------------------
+
+On a copy of this run's ECO database (``build/riverine_rmt/eco.odb``), two BUFx12f (SLVT) were put by ``insert_buffer`` at
+the east ends of two channels, in front of ``place7908/A`` at (283, 366) um and of ``place7906/A`` at (283, 173) um,
+legalised with every other cell locked; their 4 nets lost their wires and were routed with every other wire kept
+(``detailed_route``, 14 threads: 101, 32, ..., 1, 1 and 0 violations, about 30 minutes, most of it full passes over the
+die). Extracted afresh and timed with the flow's constraints (the scratch reading of the ECO's database above gave
+-61.0 ps on this path):
+
+.. code-block:: text
+
+   trial timing: setup +23.9 ps at SS (worst endpoint scan_out[13]), hold -1.9 ps at FF
+   scan_out[4]: place7909 -> trial_rep_0 7.7 ps of wire, trial_rep_0 -> place7908 7.6 ps,
+                wire11401 -> trial_rep_1 22.2 ps, trial_rep_1 -> place7906 0.0 ps; arrival 1087 ps (1201.5 before)
+
+The trial's database is not the layout of record, was not run through the final stage or sign-off, and its two cells are
+not in the committed flow.
+
 What was not run or not checked
 -------------------------------
 
-- No repair of the ``scan_out[4]`` setup miss was laid out; the top is not signed off in either revision.
+- No repair of the ``scan_out[4]`` setup miss is in the layout of record; the repeater trial above ran in a scratch
+  session only. The top is not signed off in either revision.
 - The second ECO round (``eco2.tcl``) is outside the build and was not run.
 - The port-skew and A1 slew rows were removed on a scratch reading before the sign-off runs, and both runs confirmed it
   (clocks and electrical pass in both).
