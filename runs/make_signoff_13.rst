@@ -292,8 +292,8 @@ Repeater trial on the routed top (scratch session, not in any layout)
 On a copy of this run's ECO database (``build/riverine_rmt/eco.odb``), two BUFx12f (SLVT) were put by ``insert_buffer`` at
 the east ends of two channels, in front of ``place7908/A`` at (283, 366) um and of ``place7906/A`` at (283, 173) um,
 legalised with every other cell locked; their 4 nets lost their wires and were routed with every other wire kept
-(``detailed_route``, 14 threads: 101, 32, ..., 1, 1 and 0 violations, about 30 minutes, most of it full passes over the
-die). Extracted afresh and timed with the flow's constraints (the scratch reading of the ECO's database above gave
+(``detailed_route``, 14 threads: 101, 23, 23, 1, 1 and 0 violations in six passes, 23.0 minutes, most of it full passes
+over the die). Extracted afresh and timed with the flow's constraints (the scratch reading of the ECO's database above gave
 -61.0 ps on this path):
 
 .. code-block:: text
