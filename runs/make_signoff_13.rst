@@ -38,10 +38,11 @@ from the mean (``4_1_cts.log``):
 A walk of chain 48 on the second start's clock tree (scratch session, placement estimate, after the stage's repair)
 found 590 flops: 579 command registers of slices 6 and 7, every one behind a command clock gate (+25 to +114 ps from
 the mean at SS), and 11 registers of the reset controller, ungated (``core_reset``, the reset synchronizer and the eight
-``g_slice_reset[k].rst_n_q``). No flop of its own could end it near the
-mean, which led to the swap across chains (commit c236097), first at 10 ps and then at 5 ps (commit 2c5d414). The
-slice's sign-off run of the second start passed (28 checks, setup +33.6 ps, hold +8.4 ps, as in records Make signoff 9
-and 10) and was stopped with its A1 when the third start began.
+``g_slice_reset[k].rst_n_q``). No flop of its own could end it near the mean, which led to the swap across chains
+(commit c236097), first at 10 ps and then at 5 ps (commit 2c5d414); each version's clock tree stage was run alone
+(``make riverine_rmt-cts``) and read before the third start. The slice's sign-off run of the first start passed (28
+checks, setup +33.6 ps, hold +8.4 ps); the first start's A1 slice build and the second start's slice sign-off run were
+stopped unfinished when the next start began.
 
 The clock tree
 --------------
