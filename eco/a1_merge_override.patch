@@ -107,4 +107,4 @@ diff --git a/tb/README.rst b/tb/README.rst
 +     - Every slice writes each subinterface way, each router-MAC way, its probe's default entry and the value, mask and control words of one masked entry, 36 writes that each change the result of the probe header, which fills every busy cycle. The last six set and clear the masked entry's override flag against a valid router-MAC entry. The script runs once with single idle slots and once with two or three consecutive ones, on another masked entry. Then, with single idle slots again, slice k takes masked entries k and k+8 in turn. Each entry holds the probe's MAC key under a random mask and is then given every value that differs from that key in one bit alone, first under the mask and then under its inverse, so that the probe in the bypass cycle must miss the entry where the mask bit is set and hit it where the bit is clear.
       - Table writes and lookups, Masked my-MAC entry, C1
     * - ``+test=core_reset``
-      - ``core_rst_n`` alone in mid-traffic, with a table read stuck behind queued writes (ERROR). Accesses that need the core get ERROR during the reset and the initialization, other registers keep their values, and STATUS shows ``init_done`` low. Acceptance at E5 (or E6), ``init`` results to E259, lookups from E260, the masked entry valid before the reset no longer hits, counters cleared, and write and read pairs issued back to back across the end of initialization.
+      - ``core_rst_n`` alone in mid-traffic, with a table read stuck behind queued writes (ERROR). Accesses that need the core get ERROR during the reset and the initialization, other registers keep their values, and STATUS shows ``init_done`` low. Acceptance at E5 (or E6), ``init`` results to E259, lookups from E260, the masked entry valid before the reset no longer hits, counters cleared, and write and read pairs issued back to back across the end of initialization. The default entries of the writes queued at the reset read as 0 afterwards. A second core reset is timed so that slice 4 holds in its command register one of four writes queued within a few cycles (see Limits of the checks), and all four entries read as 0 after initialization, so a command kept in a command register through the reset fails the run.

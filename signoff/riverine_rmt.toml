@@ -83,3 +83,7 @@ says = "XPROP FAIL"
 patch = "tests/faults/fabric_reset_raw_push.patch"
 command = "make fabric-reset"
 says = "FABRIC RESET FAIL"
+
+[[fault]]
+patch = "tests/faults/cmd_valid_core_reset.patch"
+fails = "bench:run/test=core_reset"

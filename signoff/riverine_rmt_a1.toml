@@ -89,3 +89,8 @@ reason = "a transfer starts on ahb_htrans[1]; SEQ and NONSEQ are taken alike (in
 patch = "tests/faults/xprop_output_valid_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
+
+[[fault]]
+patch = "tests/faults/cmd_valid_core_reset.patch"
+build = "make a1-src"
+fails = "bench:run/test=core_reset,revision=a1"

@@ -814,13 +814,40 @@ module rmt_tb;
       bench.fail("no core access was served after initialization ended");
     end
 
-    // tables are empty again: the masked entry must no longer hit
+    // tables are empty again: the masked entry must no longer hit, and the default entries of the
+    // writes queued on slice 2 at the reset read as 0
     for (int k = 0; k < SLICES; k++) begin
       bench.put_subif(k, probe[k], 0, 'h160 + k, 4, 1);
       bench.post_counter_read(k, 2);
     end
+    for (int i = 0; i < 4; i++) begin
+      bench.post_table_read(2, 6, 8'(10 + i));
+    end
     wait_settled();
     wait_cycles(200);
+
+    // a command waiting in a command register when the reset asserts is dropped. Four writes to slice 4
+    // are queued within a few cycles, and the reset falls six or seven cycles after the first idle slot at
+    // least REGISTER_SETTLE cycles later, so at most two of them have executed and the next one stays in
+    // the register until the slice enters reset, before its next idle slot
+    wait_slot_phase(4, 4);
+    for (int i = 0; i < 4; i++) begin
+      bench.write_table(4, 6, 8'(40 + i), default_entry(12'h4C0, 10'd2, 1, 4'd0, 1));
+    end
+    wait_bus_idle();
+    wait_cycles(REGISTER_SETTLE);
+    wait_slot_phase(4, 0);
+    wait_cycles(6);
+    request_core_reset(1);
+    $display("second core reset asserted before edge %0d", bench.reset_fall);
+    wait_until_cycle(bench.reset_fall + 20);
+    request_core_reset(0);
+    wait_core_ready();
+    for (int i = 0; i < 4; i++) begin
+      bench.post_table_read(4, 6, 8'(40 + i));
+    end
+    wait_settled();
+    wait_cycles(100);
   endtask
 
   // fabric reset alone in mid-traffic
