@@ -817,3 +817,13 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - 0 router; DRC check passes
      - 4,684
      - Make signoff 13: the whole flow from an empty build folder, with chain ends on the register tree and one ECO round
+   * - bench command reset
+     - top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Bench command reset: a command register kept through a core reset
