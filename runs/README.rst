@@ -827,3 +827,23 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Bench command reset: a command register kept through a core reset
+   * - Make signoff 14, slice
+     - slice
+     - from an empty build folder to GDS; sign-off SIGNOFF PASS (28 passed), A1 SIGNOFF PASS (29 passed)
+     - +33.6 (A1 +33.5)
+     - 0
+     - +8.4 (A1 +8.2)
+     - 0
+     - 0 router; DRC check passes
+     - 3,302
+     - Make signoff 14: both slice revisions signed off with the bench of the command reset, the top stopped in its ECO route
+   * - Make signoff 14, top
+     - top
+     - to the timing ECO's route (first attempt), stopped; detailed route and ECO inputs as in Make signoff 13
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Make signoff 14: both slice revisions signed off with the bench of the command reset, the top stopped in its ECO route
