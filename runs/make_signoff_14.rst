@@ -39,10 +39,22 @@ round's route was still in its first attempt (second pass, after 12,462 violatio
 run was stopped at 05:58 UTC, after 243 minutes, because the rest could not end within the session. The top's sign-off
 runs, the own scripts, the hand-off and the top's A1 did not run.
 
+The top's synthesized netlist
+-----------------------------
+
+After the stop, ``signoff run signoff/riverine_rmt.toml --only gatesim -j 12`` ran in the same clone on the top's
+synthesized netlist of this run (98 s). Every bench run passed on it from all four starts, ``test=core_reset``
+included. The routed netlist's part could not run, since the run had made no ``final.odb``:
+
+.. code-block:: text
+
+   ERROR gatesim      10 of 11 items passed, 98 s
+           error final/build: files.odb: there is no file build/riverine_rmt/final.odb
+   synth/test=core_reset: passes from seed1, seed2, seed3, ones
+
 Not checked
 -----------
 
-- The new ``test=core_reset`` has not run in the top's gatesim, on its synthesized or routed netlist, or in the top's
-  full sign-off run. At commit 0163220 it passed in the top's bench, coverage and mutants checks (CI) and caught its
+- The new ``test=core_reset`` has not run in the top's gatesim on a routed netlist, or in the top's full sign-off run. At commit 0163220 it passed in the top's bench, coverage and mutants checks (CI) and caught its
   fault in the faults checks of A0 and A1 (record Bench command reset).
 - The top of record stays that of record Make signoff 13, with the verdicts given there.
