@@ -847,3 +847,26 @@ Each row is one run that decided something. Slack is in ps at SS with 5% OCV (ho
      - -
      - -
      - Make signoff 14: both slice revisions signed off with the bench of the command reset, the top stopped in its ECO route
+   * - Make signoff 15, top
+     - top
+     - resumed from Make signoff 14's detailed route: one timing ECO round (route clean at its second attempt), final
+       stage and GDS, as in Make signoff 13; sign-off SIGNOFF OPEN (28 passed; open ir, slack), gatesim 20 of 20 with
+       the bench of the command reset
+     - -59.2 (sign-off, SS, scan_out[4])
+     - -59.2
+     - -2.9 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,684
+     - Make signoff 15: the top resumed from Make signoff 14's detailed route, with the bench of the command reset
+   * - Make signoff 15, top A1
+     - top
+     - revision A1 on that database, the whole level routed again (clean in six passes); sign-off SIGNOFF OPEN
+       (29 passed; open ir, slack)
+     - -58.8 (sign-off, SS, scan_out[4]); change 2's status read -29.9
+     - -88.7
+     - -1.9 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 router; DRC check passes
+     - 4,684
+     - Make signoff 15: the top resumed from Make signoff 14's detailed route, with the bench of the command reset

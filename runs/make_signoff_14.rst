@@ -55,6 +55,7 @@ included. The routed netlist's part could not run, since the run had made no ``f
 Not checked
 -----------
 
-- The new ``test=core_reset`` has not run in the top's gatesim on a routed netlist, or in the top's full sign-off run. At commit 0163220 it passed in the top's bench, coverage and mutants checks (CI) and caught its
+- In this run the new ``test=core_reset`` did not run in the top's gatesim on a routed netlist, or in the top's full
+  sign-off run; record Make signoff 15 runs both. At commit 0163220 it passed in the top's bench, coverage and mutants checks (CI) and caught its
   fault in the faults checks of A0 and A1 (record Bench command reset).
 - The top of record stays that of record Make signoff 13, with the verdicts given there.
