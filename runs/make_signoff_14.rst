@@ -1,5 +1,5 @@
 Make signoff 14: both slice revisions signed off with the bench of the command reset, the top stopped in its ECO route
-=====================================================================================================================
+======================================================================================================================
 
 Run: ``make signoff NUM_CORES=14`` at commit 0163220 from 01:55 UTC on 27 December, in a fresh clone under
 ``/var/cache`` with an empty build folder. The clone sees the locked limits through a link beside it, made before the
